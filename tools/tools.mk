@@ -1,0 +1,23 @@
+# ============================================================================
+# tools.mk   Tool commands of the implementation flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Programs
+# ----------------------------------------------------------------------------
+SYNTH_TOOL  := gatesyn
+PNR_TOOL    := laypnr
+SIM_TOOL    := poppy
+EQUIV_TOOL  := eqcheck
+
+# ----------------------------------------------------------------------------
+# Commands used by the Makefile
+# ----------------------------------------------------------------------------
+# synthesis: run the script with the environment that the Makefile exports
+RUN_SYNTH    = $(SYNTH_TOOL) tools/synth.tcl
+# layout: run one stage script of flow/ and exit
+RUN_PNR      = $(PNR_TOOL) -exit
+# simulation: compile and run a file list at once
+RUN_SIM      = $(SIM_TOOL) sim
+# equivalence: run a job file
+RUN_EQUIV    = $(EQUIV_TOOL) --config
