@@ -1,0 +1,703 @@
+===================
+Gundi-EVS Interface
+===================
+
+.. parameter-values-begin
+
+.. |L_INIT|             replace:: *pending*
+.. |L_ADD_DISPATCH|     replace:: *pending*
+.. |L_RELEASE_QUEUE|    replace:: *pending*
+.. |L_QUEUE_DISPATCH|   replace:: *pending*
+.. |L_RELEASE_DISPATCH| replace:: *pending*
+.. |L_RELEASE_BUSY|     replace:: *pending*
+.. |L_CFG_COPY|         replace:: *pending*
+.. |L_ACTIVE_FALL|      replace:: *pending*
+.. |L_FABRIC_EXIT|      replace:: *pending*
+.. |W_READ|             replace:: *pending*
+.. |W_COUNTER|          replace:: *pending*
+.. |L_SHIFT_START|      replace:: *pending*
+.. |L_SHIFT_STOP|       replace:: *pending*
+
+.. parameter-values-end
+
+Gundi-EVS is the atomic-flow event scheduler of a gateway network processor.
+It accepts events on two add-work ports, keeps them in per-flow pending lists
+in four scheduling slices, and hands them to sixteen cores so that no two
+cores ever work on events of one atomic flow at the same time. Each core has
+its own dispatch port, on which it takes one event at a time and returns a
+release when it is done with it. Software sets the core mask and weight of
+each of the 16 event groups and reads the counters through a 32-bit AHB-Lite
+slave.
+
+The block has three asynchronous clocks. Every add-work, dispatch and release
+port is on ``sched_clk`` (128 MHz), the AHB-Lite slave is on ``fabric_clk``
+(100 MHz) and the scan shift clocks are derived from ``test_clk`` (100 MHz).
+Every output is driven directly by a register, and no path runs from an input
+to an output without a register. The structure behind the ports is given in
+the Gundi-EVS specification.
+
+
+1. Ports
+========
+
+1.1 Clocks and resets
+---------------------
+
+The block takes the following clocks and resets. Each reset is asserted
+asynchronously and released through a synchronizer in its own domain.
+
+==================  =====  ===  =====  ===============================================
+Name                Width  Dir  Clock  Description
+==================  =====  ===  =====  ===============================================
+``sched_clk``       1      in   n/a    Scheduler clock, 128 MHz (7.8125 ns)
+``sched_rst_n``     1      in   async  Scheduler reset, active low
+``fabric_clk``      1      in   n/a    Fabric clock, 100 MHz, asynchronous
+``fabric_rst_n``    1      in   async  Fabric reset, active low
+``test_clk``        1      in   n/a    Test clock, 100 MHz, asynchronous
+``test_rst_n``      1      in   async  Test control reset, active low
+==================  =====  ===  =====  ===============================================
+
+1.2 Add-work ports
+------------------
+
+The packet input unit adds events on the ``add_pkt`` port and the cores'
+interconnect adds them on the ``add_noc`` port. The two ports are identical,
+and the following table lists the packet input port.
+
+==================  =====  ===  ===========  ======================================
+Name                Width  Dir  Clock        Description
+==================  =====  ===  ===========  ======================================
+``add_pkt_valid``   1      in   sched_clk    An event is offered
+``add_pkt_ready``   1      out  sched_clk    The block can take an event
+``add_pkt_word``    64     in   sched_clk    Work word
+``add_pkt_tag``     32     in   sched_clk    Flow tag
+``add_pkt_group``   4      in   sched_clk    Event group (0 to 15)
+``add_pkt_type``    2      in   sched_clk    0 atomic, 1 parallel, 2 and 3 reserved
+==================  =====  ===  ===========  ======================================
+
+The interconnect port has the same signals with the prefix ``add_noc``.
+
+1.3 Dispatch and release ports
+------------------------------
+
+Each core c has one dispatch port and one release port, at bit c of the
+following vectors (core 0 at the south end of the west edge).
+
+==================  =====  ===  ===========  ===========================================
+Name                Width  Dir  Clock        Description
+==================  =====  ===  ===========  ===========================================
+``disp_valid``      16     out  sched_clk    Core c is offered an event
+``disp_ready``      16     in   sched_clk    Core c takes the offered event
+``disp_data``       1536   out  sched_clk    Event for core c at ``[96c+95:96c]``
+``rel_valid``       16     in   sched_clk    Core c releases the event that it holds
+``rel_ready``       16     out  sched_clk    The block can take a release from core c
+==================  =====  ===  ===========  ===========================================
+
+1.4 AHB-Lite slave
+------------------
+
+The configuration and counter registers are reached through the following
+AHB-Lite slave port.
+
+==================  =====  ===  ===========  ===========================================
+Name                Width  Dir  Clock        Description
+==================  =====  ===  ===========  ===========================================
+``ahb_hsel``        1      in   fabric_clk   Slave select
+``ahb_haddr``       12     in   fabric_clk   Byte address
+``ahb_htrans``      2      in   fabric_clk   Transfer type
+``ahb_hwrite``      1      in   fabric_clk   Write (1) or read (0)
+``ahb_hsize``       3      in   fabric_clk   Transfer size, word (2) only
+``ahb_hburst``      3      in   fabric_clk   Burst type, ignored
+``ahb_hprot``       4      in   fabric_clk   Protection, ignored
+``ahb_hwdata``      32     in   fabric_clk   Write data
+``ahb_hready``      1      in   fabric_clk   Previous transfer complete on the bus
+``ahb_hreadyout``   1      out  fabric_clk   Transfer complete at this slave
+``ahb_hresp``       1      out  fabric_clk   Response, OKAY (0) or ERROR (1)
+``ahb_hrdata``      32     out  fabric_clk   Read data
+==================  =====  ===  ===========  ===========================================
+
+1.5 Test pins
+-------------
+
+The test pins below select the timing mode and carry the sixteen scan chains.
+Chain n belongs to scan group n/4 (rounded down) and shifts on that group's
+shift clock.
+
+==================  =====  ===  =============  =========================================
+Name                Width  Dir  Clock          Description
+==================  =====  ===  =============  =========================================
+``test_mode``       1      in   static         Test mode, bypasses the reset synchronizers
+``test_shift``      1      in   test_clk       Shift mode, selects the shift clocks
+``scan_en``         1      in   see 9.1        Scan enable and clock-gate test enable
+``scan_in``         16     in   shift_clk n/4  Scan chain inputs
+``scan_out``        16     out  shift_clk n/4  Scan chain outputs
+==================  =====  ===  =============  =========================================
+
+The scan chains are stitched in the layout, so in the RTL ``scan_out`` is
+driven 0 and ``scan_in`` has no load.
+
+
+2. Event format
+===============
+
+An added event carries the fields in the table of section 1.2. Its flow is
+set by the tag alone. The tag hash (the Gundi-EVS specification, section 3)
+gives a slice index and a 9-bit context index, and two atomic events belong
+to one flow exactly when both indices are equal. Two different tags with equal
+indices are therefore one flow and are serialized together.
+
+The type field decides how an event is scheduled, as the following table
+shows.
+
+====  ==========  ==========================================================
+Type  Name        Handling
+====  ==========  ==========================================================
+0     atomic      Held in its flow's pending list, dispatched one at a time
+1     parallel    Sent to the least-loaded eligible core at once, no flow
+2     reserved    Accepted, counted on ADD_DROP_COUNT and discarded
+3     reserved    Accepted, counted on ADD_DROP_COUNT and discarded
+====  ==========  ==========================================================
+
+A dispatched event is 96 bits wide. The following table gives the layout of
+the slice of ``disp_data`` for core c. The group and type are not delivered.
+
+============================  =====  =====================================
+Bits of ``disp_data``         Width  Field
+============================  =====  =====================================
+``[96c+63:96c]``              64     Work word
+``[96c+95:96c+64]``           32     Flow tag
+============================  =====  =====================================
+
+
+3. Handshakes
+=============
+
+3.1 Transfer rule
+-----------------
+
+Every add, dispatch and release port is a valid/ready pair on ``sched_clk``.
+Edge k is a rising edge of the port's clock, and cycle k lies between edge k
+and edge k+1. A transfer takes place at edge k exactly when valid and ready
+are both high in cycle k. The following rules hold on every such port.
+
+- A source asserts valid without waiting for ready, and keeps valid high with
+  stable data until the transfer.
+- A receiver may raise and lower ready at any time without a transfer.
+- Ready may be high while valid is low. No transfer takes place then.
+
+The block keeps these rules as a source on the dispatch ports, and the
+testbench must keep them as a source on the add-work and release ports.
+
+3.2 Add-work ports
+------------------
+
+``add_pkt_ready`` and ``add_noc_ready`` are registers. A port can take one
+event in every cycle while its skid register and the add FIFO of the target
+slice have room. Ready falls when the port holds an event that its target
+slice cannot yet take, so an event for a busy slice blocks its own port and
+not the other port. The packet input port also stops when its target slice has
+32 or fewer free event entries, because those entries are kept for
+interconnect adds (rule C4 in section 3.5). Both ports show ready low while
+``sched_rst_n`` is asserted and until the slices have initialized, |L_INIT|
+cycles after the reset ends.
+
+3.3 Dispatch ports
+------------------
+
+``disp_valid[c]`` rises only when the previous event offered to core c has
+been taken and released, and its queue has a handle. ``disp_data`` is stable while ``disp_valid`` is high. The
+core may drive ``disp_ready[c]`` high at all times or only in answer to
+``disp_valid[c]``. ``disp_ready`` is used directly by the next state of
+``disp_valid``, so after a transfer at edge k ``disp_valid[c]`` is low in
+cycle k, and an event is never offered twice. The next event is offered only
+after the core has released the one that it took. While ``disp_valid[c]`` is
+low, ``disp_data`` holds the last event offered to core c, or 0 after reset.
+
+3.4 Release ports
+-----------------
+
+``rel_ready[c]`` is a register. It is high whenever no release of core c is
+waiting for its slice, whether or not core c holds an event. A release
+transfer of an atomic event makes ``rel_ready[c]`` low from the next cycle
+until the slice has taken the release, which takes |L_RELEASE_BUSY| cycles
+without contention. A release of a parallel event, and a release that is
+discarded, leave ``rel_ready[c]`` high. ``rel_ready`` is low while
+``sched_rst_n`` is asserted and until the slices have initialized.
+
+3.5 Core protocol rules
+-----------------------
+
+The cores must keep rules C1, C2 and C4 below. Rules C3 and C5 state how the
+block answers a release that breaks rule C2 and a core that never releases.
+
+C1. A core takes a new event only after its release of the previous event has
+    been transferred. After a scheduler reset, a core that still holds an
+    event from before the reset releases it before it takes a new one.
+
+C2. Every taken event is released exactly once, with a release transfer at a
+    later edge than the dispatch transfer of that event.
+
+C3. A release that finds no taken event on its port is accepted, discarded and
+    counted on RELEASE_DISCARD_COUNT. This covers a release on the same edge as
+    the dispatch transfer, a second release of one event, and a release of an
+    event taken before a scheduler reset.
+
+C4. A core adds at most 2 events through the interconnect port while it holds
+    one event, before its release. Each slice keeps 32 of its 512 event
+    entries for interconnect adds, which is 2 for each of the 16 cores, so the
+    interconnect port always has room for these adds, and a core that waits
+    for one can still release its event. Adds beyond that limit, or
+    interconnect adds from a source that holds no event, can stop the port
+    until dispatches free entries.
+
+C5. A core that never releases keeps its flow held. The block has no time-out.
+
+
+4. Scheduling behaviour
+=======================
+
+4.1 Guarantees
+--------------
+
+With cores that keep the rules of section 3.5, the block guarantees the
+following at its ports. These are the properties that the testbench
+scoreboard checks.
+
+G1. Atomicity. At no time do two cores hold atomic events of one flow. A core
+    holds an event from the first cycle in which it is offered on
+    ``disp_valid`` until its release transfer.
+
+G2. Flow order. Atomic events of one flow are dispatched in the order in which
+    their slice took them. Events of one flow that arrive on one port are
+    dispatched in the order of their transfers on that port. The order between
+    events of one flow from the two ports is free.
+
+G3. Delivery. Every accepted event of type 0 or 1 is dispatched exactly once,
+    as long as its group has an eligible core that takes events. Reserved
+    types are never dispatched.
+
+G4. Eligibility. An event of group g is dispatched only to a core that was
+    eligible for group g (section 6.2) when its handle was picked. The
+    starvation guard of section 4.2 is the one exception, because its pick
+    sets the depth limit aside.
+
+G5. Queue bound. No core queue holds more than 128 handles.
+
+G6. Parallel events hold no flow. A parallel event may be dispatched while an
+    atomic event with the same indices is held, and parallel events have no
+    order among themselves at the ports.
+
+G7. Load. Among the eligible cores the pick takes the one with the fewest
+    queued handles, and ties go to a start core that rotates after every pick.
+
+4.2 Waiting handles and the starvation guard
+--------------------------------------------
+
+When no eligible core has room, a handle waits in its slice on the list of its
+group, and the flow of an atomic event stays held. Later adds and releases of
+a group that has waiting handles join the end of its list, so handles of one
+group leave a slice in arrival order. A waiting group is retried when a queue
+depth falls, when a configuration copy lands, and when a handle joined the list
+only because another slice won the same queue SRAM or the last place of the
+same queue in that cycle. A group whose handles have waited through 16 depth
+falls makes its next pick with the depth limit set aside, so the pick needs
+only fewer than 128 handles in the chosen queue. Its count then starts again.
+A lighter group therefore progresses while a heavier group keeps the eligible
+queues near its own limit.
+
+4.3 Throughput
+--------------
+
+Under sustained load every slice starts one operation (add, release, dispatch
+or retry) every 2 ``sched_clk`` cycles, so its SLICE_OP_COUNT rises by one for
+every two cycles of the measurement window. This holds as well when one group
+is limited to two cores at weight 0 and its handles wait. An atomic event
+costs its slice three operations (add, dispatch and release), and a parallel
+event two.
+
+
+5. Requests that meet
+=====================
+
+Wherever two requests meet on one flow, queue, SRAM or register, the outcome
+is as in the following table. Where the table says that the order is free,
+the testbench must accept either order.
+
+==  ==========================================  ===============================================================
+#   Case                                        Outcome
+==  ==========================================  ===============================================================
+1   Both add ports offer events of one flow     Both are taken. The order between the two ports is free, and
+    in one cycle                                the order within each port is kept.
+2   An add and a release of one flow, back to   Neither stalls. The result is that of the order in which they
+    back in either order or in one cycle        reach the slice. An add that comes first joins the pending list
+                                                and is popped by the release. A release that comes first frees
+                                                the flow or passes it to its next event, and the add then picks a
+                                                core or joins the list. Either way the event is dispatched once
+                                                and G1 holds.
+3   Two slices pick the last free place in one  One is granted (the priority between slices rotates every
+    core queue in one cycle                     cycle). The other handle waits on its group list and retries. A
+                                                queue never exceeds 128 handles.
+4   Two slices enqueue for the two cores of     One is granted. The other handle waits on its group list and is
+    one queue SRAM in one cycle                 retried at once.
+5   An enqueue and a dequeue on one queue SRAM  Both take place in that cycle, the write on port A and the read
+    in one cycle                                on port B. An entry is never read in the cycle in which it is
+                                                written, because a handle becomes visible to the dequeue only
+                                                after its write edge.
+6   Adds, releases, dispatches and retries      The slice starts one of them every second cycle, chosen
+    meet at one slice                           round-robin. The order between them is free, and none waits
+                                                for ever.
+7   A release on the same edge as the dispatch  The release finds no taken event, so it is discarded and
+    transfer of its core                        counted (rule C3).
+8   A release from a core with no taken event   Accepted, discarded and counted on RELEASE_DISCARD_COUNT.
+9   Reserved type (2 or 3) on either port       Accepted, discarded and counted on ADD_DROP_COUNT and on the
+                                                port's add count. It never reaches a slice.
+10  An AHB write while a configuration copy is  The write completes with no wait state and reads back at once.
+    under way                                   A second copy follows and carries it. STATUS.COPY stays 1 until
+                                                that copy lands.
+11  An AHB write followed at once by a read of  The read returns the written value.
+    the same register
+12  A counter read while the scheduler domain   The read completes at once, with data 0 and OKAY.
+    is in reset or initializing
+13  ``sched_rst_n`` asserted while a counter    The read completes within |L_ACTIVE_FALL| plus |W_READ| cycles
+    read waits                                  of ``fabric_clk``, with OKAY and either 0 or the counter value
+                                                from before the reset. An answer that arrives late never
+                                                completes a later read.
+14  A counter counts in the cycle of its read   Free. The read returns the value before or after that count.
+15  A mask or weight changes while handles are  Handles already in a queue stay there. The new configuration
+    queued or waiting                           applies to later picks, and its landing retries every waiting
+                                                group.
+==  ==========================================  ===============================================================
+
+
+6. AHB-Lite slave
+=================
+
+6.1 Transfers
+-------------
+
+A transfer is taken at a rising edge of ``fabric_clk`` at which ``ahb_hsel``
+and ``ahb_hready`` are high and ``ahb_htrans`` is NONSEQ (2) or SEQ (3). IDLE
+and BUSY transfers, and cycles without ``ahb_hsel``, get an OKAY response with
+no wait state. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so each beat of a
+burst is handled as a single transfer.
+
+Only word transfers are supported. A transfer with ``ahb_hsize`` other than 2,
+or with ``ahb_haddr[1:0]`` other than 0, gets the two-cycle ERROR response of
+AHB-Lite and has no effect.
+
+The wait states of an OKAY transfer are given in the following table. A wait
+state is a data-phase cycle with ``ahb_hreadyout`` low.
+
+=================================================  ==========================
+Transfer                                           Wait states
+=================================================  ==========================
+Write, any address                                 0
+Read of ID, STATUS, a configuration register,      |W_READ|
+or an unused address
+Counter read, scheduler domain active              at most |W_COUNTER|
+Counter read, scheduler domain not active          |W_READ|, data 0
+=================================================  ==========================
+
+``ahb_hrdata`` is valid in the last cycle of the data phase of a read, and is
+not defined in other cycles. ``ahb_hreadyout`` is high whenever no data phase
+of this slave is pending.
+
+6.2 Register map
+----------------
+
+The registers are 32-bit words at the byte addresses of the following table.
+An address not listed reads 0 and ignores writes, with OKAY. Unused bits of a
+listed register read 0 and ignore writes. A write to a read-only register is
+ignored, with OKAY.
+
+=========  ==============================  ======  ============  ==============================
+Address    Name                            Access  Reset         Contents
+=========  ==============================  ======  ============  ==============================
+0x000      ID                              RO      0x4556_5301   Block identifier
+0x004      STATUS                          RO      see below     Scheduler and copy status
+0x040+4g   GROUP_MASK[g], g 0 to 15        RW      0x0000_0000   Bits 15:0, core c at bit c
+0x080+4g   GROUP_WEIGHT[g], g 0 to 15      RW      0x0000_000F   Bits 3:0, group weight
+0x100      ADD_PKT_COUNT                   RO      0             Counter, section 7
+0x104      ADD_NOC_COUNT                   RO      0             Counter, section 7
+0x108      ADD_DROP_COUNT                  RO      0             Counter, section 7
+0x10C      RELEASE_COUNT                   RO      0             Counter, section 7
+0x110      RELEASE_DISCARD_COUNT           RO      0             Counter, section 7
+0x114      WAIT_COUNT                      RO      0             Counter, section 7
+0x120+4s   SLICE_OP_COUNT[s], s 0 to 4     RO      0             Counter, section 7
+0x140+4c   DISPATCH_COUNT[c], c 0 to 15    RO      0             Counter, section 7
+=========  ==============================  ======  ============  ==============================
+
+The fields of STATUS are given in the following table.
+
+===  ======  =================  ==================================================
+Bit  Name    Reset              Meaning
+===  ======  =================  ==================================================
+0    ACTIVE  per scheduler      1 when the scheduler domain is out of reset and
+                                initialized
+1    COPY    1                  1 while a configuration copy is pending or under
+                                way
+===  ======  =================  ==================================================
+
+ACTIVE passes through a synchronizer, so it falls within |L_ACTIVE_FALL|
+``fabric_clk`` cycles of the assertion of ``sched_rst_n`` and rises a few
+cycles after initialization ends.
+
+A core c is eligible for group g when bit c of GROUP_MASK[g] is 1, or when
+GROUP_MASK[g] is 0, and when its queue holds fewer handles than GROUP_WEIGHT[g]
+times 8 plus 8. Weight 15, the reset value, allows the full 128.
+
+6.3 Configuration copy
+----------------------
+
+The masks and weights are kept in the fabric domain and copied as one
+snapshot into the scheduler domain, which never uses part of a snapshot. A
+copy starts after each write to a GROUP_MASK or GROUP_WEIGHT register, after
+``fabric_rst_n`` ends, and when the scheduler domain becomes active after its
+own reset. A copy is not started while the scheduler domain is not active, and
+a pending copy waits for it. Writes that come while a copy is under way are
+carried by the next copy, which starts when the current one lands, so several
+writes can share one copy.
+
+STATUS.COPY is 1 from the write data phase until the copy that carries the
+write has landed. When STATUS.COPY reads 0, every earlier write is in effect in
+every slice. A copy lands within |L_CFG_COPY| ``fabric_clk`` cycles of its
+start, and its landing retries every group with waiting handles.
+
+The scheduler domain resets its own copy to the reset values (every mask 0,
+every weight 15) with ``sched_rst_n``. Events accepted after a scheduler reset
+but before the following copy lands are therefore scheduled with every core
+eligible at the full depth limit. A testbench that needs its own configuration
+from the first event waits for STATUS.ACTIVE = 1 and STATUS.COPY = 0 before it
+adds events.
+
+
+7. Counters
+===========
+
+Every counter is 32 bits wide, wraps at 2^32, and is cleared by
+``sched_rst_n`` alone. A fabric reset and a read leave the counters unchanged.
+Each counter rises by exactly one for each case in the following table. Cases
+in one cycle on several ports or slices are all counted, and a count can reach
+the counter a few cycles after its transfer.
+
+=========================  ===================================================================
+Counter                    Counts each
+=========================  ===================================================================
+ADD_PKT_COUNT              Transfer on the packet input add port, of any type
+ADD_NOC_COUNT              Transfer on the interconnect add port, of any type
+ADD_DROP_COUNT             Transfer of type 2 or 3 on either add port
+RELEASE_COUNT              Release transfer that released a taken event, atomic or parallel
+RELEASE_DISCARD_COUNT      Release transfer that found no taken event (rule C3)
+WAIT_COUNT                 Handle that joins a waiting list. A handle that stays at the head
+                           of its list after a retry is not counted again.
+SLICE_OP_COUNT[s]          Operation started by slice s (add, release, dispatch or retry).
+                           Reads 0 for s at or above the number of slices.
+DISPATCH_COUNT[c]          Dispatch transfer on the port of core c
+=========================  ===================================================================
+
+When no event is in flight and every core has released its events, the
+counters satisfy the following relations, which the testbench can check at
+the end of a run.
+
+- ADD_PKT_COUNT + ADD_NOC_COUNT - ADD_DROP_COUNT equals the sum of
+  DISPATCH_COUNT over all cores.
+- RELEASE_COUNT equals the sum of DISPATCH_COUNT.
+- The sum of SLICE_OP_COUNT is the number of type 0 and 1 adds, plus the
+  atomic releases, plus the dispatches, plus the retries. It is at least the
+  sum of the first three.
+
+
+8. Resets
+=========
+
+8.1 Port states in reset
+------------------------
+
+The three resets act independently. No ready or valid output is asserted by
+logic in reset, and inputs are ignored by the logic that is in reset. The
+following table gives what each output shows while each reset is asserted.
+Where two or more resets are asserted together, each output shows the state
+of the reset that affects it.
+
+=====================  ===========================  ======================  =================
+Output                 ``sched_rst_n`` low          ``fabric_rst_n`` low    ``test_rst_n`` low
+=====================  ===========================  ======================  =================
+``add_pkt_ready``      0, until |L_INIT| after      no effect               no effect
+                       the reset ends
+``add_noc_ready``      as ``add_pkt_ready``         no effect               no effect
+``disp_valid``         0                            no effect               no effect
+``disp_data``          0                            no effect               no effect
+``rel_ready``          0, until |L_INIT| after      no effect               no effect
+                       the reset ends
+``ahb_hreadyout``      normal                       1                       no effect
+``ahb_hresp``          normal                       0 (OKAY)                no effect
+``ahb_hrdata``         normal, counter reads 0      0                       no effect
+``scan_out``           not defined outside shift    not defined outside     see 8.3
+                                                    shift
+=====================  ===========================  ======================  =================
+
+``ahb_hreadyout`` is high in reset, as AHB-Lite requires of a slave. A
+transfer presented to the slave while ``fabric_rst_n`` is asserted, or within
+|L_FABRIC_EXIT| cycles after it ends, completes with OKAY and no wait state
+and is not performed, so a write has no effect and a read returns 0. The
+first transfer performed is one whose address phase is sampled |L_FABRIC_EXIT|
+or more ``fabric_clk`` edges after ``fabric_rst_n`` rises.
+
+8.2 Effect and minimum length of each reset
+-------------------------------------------
+
+Each reset must be held low for the minimum length in the following table,
+with the clocks named there running. The assertion itself needs no clock
+edge. The testbench applies each reset at this length, alone and together
+with the others.
+
+=================  ==============================  ===================================================
+Reset              Minimum length                  Effect
+=================  ==============================  ===================================================
+``sched_rst_n``    4 ``sched_clk`` cycles          Clears every scheduler register, the slices, the
+                                                   queues, the holder table, the port registers, the
+                                                   counters and the scheduler copy of the configuration.
+                                                   Every event in the block is lost. After the reset
+                                                   the slices initialize for 512 cycles, and the add
+                                                   and release ports show ready |L_INIT| cycles after
+                                                   the reset ends.
+``fabric_rst_n``   4 ``fabric_clk`` cycles and     Clears the AHB-Lite slave and the fabric copy of the
+                   4 ``sched_clk`` cycles          configuration to the reset values, and starts a copy
+                                                   when it ends. The scheduler keeps working.
+``test_rst_n``     4 ``test_clk`` cycles           Clears the shift clock divider. All four shift clocks
+                                                   are low and the clock muxes select the functional
+                                                   clocks.
+=================  ==============================  ===================================================
+
+A scheduler reset ends the transfers on its ports at once. A transfer takes
+place only at an edge with valid and ready high, so an add, dispatch or
+release that had not been transferred before the assertion did not take
+place. A core that holds an event across a scheduler reset releases it before
+it takes the next one (rule C1), and that release is discarded and counted.
+Between the assertion of ``fabric_rst_n`` and the landing of the copy that
+follows it, the scheduler may use either its previous value or the reset value
+of each configuration bit, which can only widen a mask to all cores or raise
+a weight.
+
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so each reset
+acts and ends directly at its pin. Reset edges must not coincide with rising
+edges of the clock of their domain.
+
+8.3 Test reset in shift mode
+----------------------------
+
+In the functional mode ``test_rst_n`` may stay asserted, and it changes no
+port. An assertion while shifting stops the shift at once. Provided that
+``sched_clk`` and ``fabric_clk`` are stopped low, no extra rising edge is
+made, but the groups can then differ by one shift, so the pattern must be
+shifted again.
+
+
+9. Test modes
+=============
+
+9.1 Mode table
+--------------
+
+The test pins set the three timing modes of the following table.
+
+=========  =============  ==============  ===========  ===================================================
+Mode       ``test_mode``  ``test_shift``  ``scan_en``  Register clock
+=========  =============  ==============  ===========  ===================================================
+func       0              0               0            ``sched_clk`` or ``fabric_clk``
+shift      1              1               1            ``shift_clk`` of the register's scan group
+capture    1              0               timed        ``sched_clk`` (128 MHz) or ``fabric_clk``
+=========  =============  ==============  ===========  ===================================================
+
+In the shift mode the SRAM memory enables are held off, so scan patterns never
+write the SRAMs. In the capture mode ``scan_en`` is a timed input on
+``sched_clk`` and the tester pulses ``sched_clk`` and ``fabric_clk``, while
+``test_clk`` may stop.
+
+9.2 Shift clocks
+----------------
+
+Four shift clocks of 25 MHz (40 ns) are made from ``test_clk``, one for each
+scan group, and group g owns chains 4g to 4g+3. Edge 1 is the first rising
+edge of ``test_clk`` at which ``test_shift`` is high, and S is edge 1 plus
+|L_SHIFT_START|. In round k (k = 0, 1, ...) the clock of group g rises at
+``test_clk`` edge S + 4k + g and falls two edges later, so the groups rise
+10 ns apart. ``test_shift`` is a timed input on ``test_clk``. A high time of
+H ``test_clk`` cycles gives every group exactly ceiling(H/4) rising edges, so a
+high time of 4N cycles shifts N bits into every chain.
+
+``scan_in[4g+3:4g]`` is sampled at each rising edge of the clock of group g,
+and the tester changes it at the ``test_clk`` edge on which that clock falls.
+``scan_out[4g+3:4g]`` changes after each rising edge of the clock of group g
+and is stable at its falling edge, where the tester samples it.
+
+9.3 Entering and leaving shift
+------------------------------
+
+The clock muxes switch only while every input they select between is low, so
+a change of mode makes no clock edge in any group. The tester enters and
+leaves the shift mode in the following order.
+
+1. Stop ``sched_clk`` and ``fabric_clk`` low, with ``test_mode`` at 1,
+   ``test_clk`` running and the three resets high.
+2. Raise ``scan_en``, then raise ``test_shift`` no earlier than the same
+   ``test_clk`` cycle. The muxes switch to the shift clocks while all four
+   are low.
+3. Keep ``test_clk`` running while ``test_shift`` is high. The shift edges
+   follow section 9.2.
+4. Lower ``test_shift``. The current round finishes, so each group gets its
+   edge of that round, and no new round starts. When all four shift clocks are
+   low the muxes switch back, at most |L_SHIFT_STOP| ``test_clk`` cycles after
+   ``test_shift`` falls.
+5. Keep ``scan_en`` high, ``test_clk`` running and ``sched_clk`` and
+   ``fabric_clk`` stopped low until then. Then lower ``scan_en`` and start the
+   capture pulses.
+
+
+10. Timing parameters
+=====================
+
+The testbench uses the named parameters of the following table. Each is a
+whole number of cycles of the clock shown. Latencies are measured without
+contention: no other request at the same slice, queue SRAM or core inside the
+window, with empty add FIFOs. A slice starts only on every second edge, so a
+measurement can be one cycle shorter than the parameter for each slice start
+on its path, and it is never longer. The exact values are given in the
+Gundi-EVS specification, section 9.
+
+======================  ======================  ===========  =====  ====================================================
+Name                    Value                   Clock        Bound  Definition
+======================  ======================  ===========  =====  ====================================================
+``L_INIT``              |L_INIT|                sched_clk           From the first edge with ``sched_rst_n`` high to the
+                                                                    first cycle with ``add_pkt_ready``,
+                                                                    ``add_noc_ready`` and ``rel_ready`` high
+``L_ADD_DISPATCH``      |L_ADD_DISPATCH|        sched_clk           From an add transfer (atomic event of a free flow,
+                                                                    or parallel event) to ``disp_valid`` high on an idle
+                                                                    core with an empty queue
+``L_RELEASE_QUEUE``     |L_RELEASE_QUEUE|       sched_clk    8      From a release transfer to the queue write edge of
+                                                                    the flow's next event
+``L_QUEUE_DISPATCH``    |L_QUEUE_DISPATCH|      sched_clk           From a queue write edge to ``disp_valid`` high on an
+                                                                    idle core whose queue was empty
+``L_RELEASE_DISPATCH``  |L_RELEASE_DISPATCH|    sched_clk           From a release transfer to ``disp_valid`` high for
+                                                                    the flow's next event on an idle core, the sum of
+                                                                    the two above
+``L_RELEASE_BUSY``      |L_RELEASE_BUSY|        sched_clk           Cycles with ``rel_ready`` low after the transfer of
+                                                                    an atomic release
+``L_CFG_COPY``          |L_CFG_COPY|            fabric_clk          From the start of a copy to its landing in every
+                                                                    slice, with both clocks at their nominal rates
+``L_ACTIVE_FALL``       |L_ACTIVE_FALL|         fabric_clk          From the assertion of ``sched_rst_n`` to
+                                                                    STATUS.ACTIVE = 0
+``L_FABRIC_EXIT``       |L_FABRIC_EXIT|         fabric_clk          From the rise of ``fabric_rst_n`` to the first
+                                                                    address phase that is performed
+``W_READ``              |W_READ|                fabric_clk          Wait states of a register read (section 6.1)
+``W_COUNTER``           |W_COUNTER|             fabric_clk          Most wait states of a counter read while the
+                                                                    scheduler domain is active
+``L_SHIFT_START``       |L_SHIFT_START|         test_clk            From edge 1 of section 9.2 to the first rising edge
+                                                                    of the group 0 shift clock
+``L_SHIFT_STOP``        |L_SHIFT_STOP|          test_clk            Most cycles from the fall of ``test_shift`` to the
+                                                                    switch of the clock muxes
+======================  ======================  ===========  =====  ====================================================
+
+The bound column gives the limit that the specification sets, where there is
+one. ``L_RELEASE_QUEUE`` is not visible at the ports, and the testbench
+measures it at the queue write of the queue manager.
