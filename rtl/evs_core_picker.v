@@ -60,15 +60,25 @@ module evs_core_picker #(
         for (c = 0; c < NUM_CORES; c = c + 1) begin : gen_key
             localparam [3:0] INDEX = c;
 
+            wire [7:0] depth_now;
+            wire [7:0] depth_next;
+            wire       under_now;
+            wire       under_next;
             wire [7:0] load;
             wire [3:0] order;
             wire       under;
             wire       eligible;
 
-            assign load     = depth[8*c +: 8] + {7'd0, own_pending[c]};
-            assign order    = INDEX - first_core;
-            assign under    = ignore_limit ? ~load[7] : (load[7:3] <= {1'b0, weight});
-            assign eligible = (every_core | mask[c]) & under;
+            // Both loads are formed ahead of own_pending, which arrives
+            // late from the slice and only selects between them.
+            assign depth_now  = depth[8*c +: 8];
+            assign depth_next = depth_now + 8'd1;
+            assign under_now  = ignore_limit ? ~depth_now[7] : (depth_now[7:3] <= {1'b0, weight});
+            assign under_next = ignore_limit ? ~depth_next[7] : (depth_next[7:3] <= {1'b0, weight});
+            assign load       = own_pending[c] ? depth_next : depth_now;
+            assign under      = own_pending[c] ? under_next : under_now;
+            assign order      = INDEX - first_core;
+            assign eligible   = (every_core | mask[c]) & under;
 
             assign key[KEY_W*c +: KEY_W] = {~eligible, load[6:0], order};
         end
