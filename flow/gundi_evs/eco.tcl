@@ -1,0 +1,56 @@
+# ============================================================================
+# eco.tcl   One ECO round on the routed gundi_evs
+# ============================================================================
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+load_stage 6_route 1
+
+# Parasitics of the last extraction, one file per corner
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(SPEF_DIR) $corner.spef]
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+remove_fillers
+global_route -start_incremental
+
+# Cells that stay in place are locked while the new ones are legalized.
+set unchanged {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend unchanged $inst
+    }
+}
+
+if {[info exists ::env(ECO_EDITS)]} {
+    source $::env(ECO_EDITS)
+} else {
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.1
+}
+
+foreach inst $unchanged {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst $unchanged {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Route and fill
+# ----------------------------------------------------------------------------
+detailed_route -output_drc [file join $::env(BUILD_DIR) reports eco_drc.rpt]
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+
+stage_save 7_eco
