@@ -1,0 +1,105 @@
+# ============================================================================
+# Makefile   Build, check and sign off gundi_evs
+# ============================================================================
+
+include tools/tools.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+TOP          := gundi_evs
+BUILD        := build
+THREADS      ?= 8
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+RTL_FILES    := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC    := constraints/gundi_evs_flow.sdc
+SDC_FILES    := $(wildcard constraints/*.sdc)
+FLOW_FILES   := $(wildcard flow/lib/*.tcl flow/gundi_evs/*.tcl scripts/scan_common.tcl)
+
+SYNTH_DIR    := $(BUILD)/synth
+PNR_DIR      := $(BUILD)/pnr
+NETLIST      := $(SYNTH_DIR)/$(TOP).v
+
+PHONY_STAGES := floorplan pdn pins place clock route
+.PHONY: all synth $(PHONY_STAGES) ci bench early check-floorplan model signoff clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the content of its inputs changes, so a
+# stage is redone for a changed input and not for a newer date.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call content_stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+
+$(PNR_DIR)/inputs.sha: FORCE
+	$(call content_stamp,$(FLOW_FILES) $(SDC_FILES))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(NETLIST)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" \
+	SYNTH_SDC=$(SYNTH_SDC) THREADS=$(THREADS) \
+	$(RUN_SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -E "FLOW-040|^wns|^tns" $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage reads the database of the one before and saves its own, so a
+# run restarts from the stage whose inputs changed.
+PNR_ENV = BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) \
+          POST_FLOORPLAN_TCL=$(abspath flow/gundi_evs/scan_swap.tcl) \
+          POST_GLOBAL_PLACE_TCL=$(abspath flow/gundi_evs/scan_stitch.tcl)
+
+STAGES := 1_floorplan 2_pdn 3_pins 4_place 5_clock 6_route
+script_of = flow/gundi_evs/$(word 2,$(subst _, ,$(1))).tcl
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+pdn:       $(PNR_DIR)/2_pdn.odb
+pins:      $(PNR_DIR)/3_pins.odb
+place:     $(PNR_DIR)/4_place.odb
+clock:     $(PNR_DIR)/5_clock.odb
+route:     $(PNR_DIR)/6_route.odb
+
+$(PNR_DIR)/1_floorplan.odb: $(NETLIST) $(PNR_DIR)/inputs.sha
+$(PNR_DIR)/2_pdn.odb:       $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/3_pins.odb:      $(PNR_DIR)/2_pdn.odb
+$(PNR_DIR)/4_place.odb:     $(PNR_DIR)/3_pins.odb
+$(PNR_DIR)/5_clock.odb:     $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/6_route.odb:     $(PNR_DIR)/5_clock.odb
+
+$(PNR_DIR)/%.odb:
+	@mkdir -p $(PNR_DIR)
+	$(PNR_ENV) $(RUN_PNR) $(call script_of,$*) > $(PNR_DIR)/$*.log 2>&1 || (tail -30 $(PNR_DIR)/$*.log; exit 1)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+early: $(PNR_DIR)/4_place.odb
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/4_place.def --out $(BUILD)/signoff/early
+
+check-floorplan: $(PNR_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py $(PNR_DIR)/4_place.def
+
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))
+
+ci: bench place early check-floorplan
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff
