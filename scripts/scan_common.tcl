@@ -34,6 +34,6 @@ proc scan_group_of {iterm} {
 # A chain must not end on the first stage of a synchronizer, whose output
 # may be metastable when the chain is unloaded.
 proc scan_is_sync_first {inst} {
-    return [regexp {u_sync[^/]*[./\\]+stage_reg\\?\[0\\?\]|sync_first} [$inst getName]]
+    return [regexp {(u_sync_[a-z_]+|u_[a-z]+_reset)\.stage\\?\[0\\?\]} [$inst getName]]
 }
 
