@@ -290,9 +290,9 @@ module scan_shift_tb;
             end
         end
 
-        // The interface, section 9.2, gives every group ceiling(H/4) rising
-        // edges for H test_clk edges with test_shift high.
-        expected = (high_edges + 3) / 4;
+        // The interface, section 9.2, gives every group floor((H+2)/4)
+        // rising edges for H test_clk edges with test_shift high.
+        expected = (high_edges + 2) / 4;
         for (int i = 0; i < GROUPS; i++) begin
             integer sched_count;
             integer fabric_count;
