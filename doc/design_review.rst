@@ -104,3 +104,35 @@ and the same advance covers the SRAM input hold. Paths between shift groups
 have at least 10 ns of setup. The functional IR limit of 2% at 1.25 times the
 peak power is 1.6% at the peak power itself. The west edge needs about 672 um
 of Metal3 track for its 1,600 pins.
+These traces were made on the plan, whose forwarding was two deep. The RTL
+moved the EVB accesses to t+4 and t+5 and the context write to t+8, so it
+forwards three pending writes. The traces have not been repeated on the
+RTL.
+
+
+3. Changes after the review
+===========================
+
+The following changes were made after the review, in the RTL and in the
+sizing. The same review of them, and of the five-slice floorplan in
+particular, has not yet been made.
+
+==========================================  ==================================================  ===========================
+Change                                      Effect on the findings                              Where it is described
+==========================================  ==================================================  ===========================
+``NUM_SLICES`` is 5, set from the first     R8 was shown for four slices and holds for the      The run record Sizing of
+synthesis, with 15 single-port SRAMs        first floorplan only. The five-slice floorplan      NUM_SLICES, and the
+                                            must show its own region densities. R11 now has     specification, sections
+                                            three return buses of 111 wires, 333 in all, more   7.3 and 13
+                                            than the 312 tracks of a 150 um strip
+EVB accessed at t+4 and t+5, context        The release still reaches its queue write in 7 or   The specification,
+written at t+8, three pending context       8 cycles                                            sections 5.2 and 5.3
+writes forwarded
+Two free lists threaded through EVA         Back-to-back adds do not wait for the next free     The specification,
+                                            index. With one list empty adds start at most       section 5.4
+                                            every four cycles
+A denied enqueue re-arms its group's        Adds to R3 and R5 the case in which the room that   The specification,
+retry                                       the pick saw stays free with no depth falling       section 5.5
+``rel_ready`` rises before the slices       Releases during the initialization are discarded    The interface, section 3.4
+have initialized                            and counted, as in R13
+==========================================  ==================================================  ===========================

@@ -4,25 +4,25 @@ Gundi-EVS Interface
 
 .. parameter-values-begin
 
-.. |L_INIT|             replace:: *pending*
-.. |L_ADD_DISPATCH|     replace:: *pending*
-.. |L_RELEASE_QUEUE|    replace:: *pending*
-.. |L_QUEUE_DISPATCH|   replace:: *pending*
-.. |L_RELEASE_DISPATCH| replace:: *pending*
-.. |L_RELEASE_BUSY|     replace:: *pending*
-.. |L_CFG_COPY|         replace:: *pending*
-.. |L_ACTIVE_FALL|      replace:: *pending*
-.. |L_FABRIC_EXIT|      replace:: *pending*
-.. |W_READ|             replace:: *pending*
-.. |W_COUNTER|          replace:: *pending*
-.. |L_SHIFT_START|      replace:: *pending*
-.. |L_SHIFT_STOP|       replace:: *pending*
+.. |L_INIT|             replace:: 516
+.. |L_ADD_DISPATCH|     replace:: 22
+.. |L_RELEASE_QUEUE|    replace:: 8
+.. |L_QUEUE_DISPATCH|   replace:: 13
+.. |L_RELEASE_DISPATCH| replace:: 21
+.. |L_RELEASE_BUSY|     replace:: 3
+.. |L_CFG_COPY|         replace:: 4
+.. |L_ACTIVE_FALL|      replace:: 3
+.. |L_FABRIC_EXIT|      replace:: 3
+.. |W_READ|             replace:: 0
+.. |W_COUNTER|          replace:: 6
+.. |L_SHIFT_START|      replace:: 4
+.. |L_SHIFT_STOP|       replace:: 8
 
 .. parameter-values-end
 
 Gundi-EVS is the atomic-flow event scheduler of a gateway network processor.
 It accepts events on two add-work ports, keeps them in per-flow pending lists
-in four scheduling slices, and hands them to sixteen cores so that no two
+in five scheduling slices, and hands them to sixteen cores so that no two
 cores ever work on events of one atomic flow at the same time. Each core has
 its own dispatch port, on which it takes one event at a time and returns a
 release when it is done with it. Software sets the core mask and weight of
@@ -177,8 +177,10 @@ Bits of ``disp_data``         Width  Field
 
 Every add, dispatch and release port is a valid/ready pair on ``sched_clk``.
 Edge k is a rising edge of the port's clock, and cycle k lies between edge k
-and edge k+1. A transfer takes place at edge k exactly when valid and ready
-are both high in cycle k. The following rules hold on every such port.
+and edge k+1. A transfer takes place at edge k+1 exactly when valid and ready
+are both high in cycle k, and edge k+1 is called the transfer edge. Every
+latency in this document counts edges from such an edge. The following rules
+hold on every such port.
 
 - A source asserts valid without waiting for ready, and keeps valid high with
   stable data until the transfer.
@@ -192,14 +194,16 @@ testbench must keep them as a source on the add-work and release ports.
 ------------------
 
 ``add_pkt_ready`` and ``add_noc_ready`` are registers. A port can take one
-event in every cycle while its skid register and the add FIFO of the target
-slice have room. Ready falls when the port holds an event that its target
-slice cannot yet take, so an event for a busy slice blocks its own port and
-not the other port. The packet input port also stops when its target slice has
+event in every cycle while the add FIFO of the slice of its oldest event has
+room. Each port has a skid buffer of two entries, served in order. While the
+add FIFO that its oldest event targets is full, the port takes two more events
+and then drops ready, so an event for a busy slice blocks its own port and not
+the other port. Ready rises at the edge at which the oldest event moves on. The packet input port also stops when its target slice has
 32 or fewer free event entries, because those entries are kept for
 interconnect adds (rule C4 in section 3.5). Both ports show ready low while
-``sched_rst_n`` is asserted and until the slices have initialized, |L_INIT|
-cycles after the reset ends.
+``sched_rst_n`` is asserted and until the slices have initialized. Ready rises
+at edge |L_INIT|, counting edge 1 as the first ``sched_clk`` edge at which
+``sched_rst_n`` is high.
 
 3.3 Dispatch ports
 ------------------
@@ -218,11 +222,13 @@ low, ``disp_data`` holds the last event offered to core c, or 0 after reset.
 
 ``rel_ready[c]`` is a register. It is high whenever no release of core c is
 waiting for its slice, whether or not core c holds an event. A release
-transfer of an atomic event makes ``rel_ready[c]`` low from the next cycle
-until the slice has taken the release, which takes |L_RELEASE_BUSY| cycles
-without contention. A release of a parallel event, and a release that is
-discarded, leave ``rel_ready[c]`` high. ``rel_ready`` is low while
-``sched_rst_n`` is asserted and until the slices have initialized.
+transfer of an atomic event makes ``rel_ready[c]`` low from the transfer edge
+until the slice has taken the release, 2 or 3 cycles (at most
+|L_RELEASE_BUSY|) without contention. A release of a parallel event, and a
+release that is discarded, leave ``rel_ready[c]`` high. ``rel_ready`` is low
+while ``sched_rst_n`` is asserted and rises at edge 3, counting as in section
+3.2, before the slices have initialized. A release during the initialization
+finds no taken event and is discarded and counted (rule C3).
 
 3.5 Core protocol rules
 -----------------------
@@ -240,7 +246,7 @@ C2. Every taken event is released exactly once, with a release transfer at a
 C3. A release that finds no taken event on its port is accepted, discarded and
     counted on RELEASE_DISCARD_COUNT. This covers a release on the same edge as
     the dispatch transfer, a second release of one event, and a release of an
-    event taken before a scheduler reset.
+    event taken before a scheduler reset or during the initialization.
 
 C4. A core adds at most 2 events through the interconnect port while it holds
     one event, before its release. Each slice keeps 32 of its 512 event
@@ -279,7 +285,9 @@ G3. Delivery. Every accepted event of type 0 or 1 is dispatched exactly once,
 G4. Eligibility. An event of group g is dispatched only to a core that was
     eligible for group g (section 6.2) when its handle was picked. The
     starvation guard of section 4.2 is the one exception, because its pick
-    sets the depth limit aside.
+    sets the depth limit aside. Picks in several slices overlap, so right
+    after its write a handle of group g can stand in a queue of up to the
+    limit of group g plus 2 handles.
 
 G5. Queue bound. No core queue holds more than 128 handles.
 
@@ -297,9 +305,10 @@ When no eligible core has room, a handle waits in its slice on the list of its
 group, and the flow of an atomic event stays held. Later adds and releases of
 a group that has waiting handles join the end of its list, so handles of one
 group leave a slice in arrival order. A waiting group is retried when a queue
-depth falls, when a configuration copy lands, and when a handle joined the list
-only because another slice won the same queue SRAM or the last place of the
-same queue in that cycle. A group whose handles have waited through 16 depth
+depth falls, when a configuration copy lands, and when an enqueue of the group
+was denied because another slice won the same queue SRAM or the last place of
+the same queue in that cycle. A granted retry is followed by the next retry of
+its group, and two retries of one group start at least 8 cycles apart. A group whose handles have waited through 16 depth
 falls makes its next pick with the depth limit set aside, so the pick needs
 only fewer than 128 handles in the chosen queue. Its count then starts again.
 A lighter group therefore progresses while a heavier group keeps the eligible
@@ -337,12 +346,14 @@ the testbench must accept either order.
 3   Two slices pick the last free place in one  One is granted (the priority between slices rotates every
     core queue in one cycle                     cycle). The other handle waits on its group list and retries. A
                                                 queue never exceeds 128 handles.
-4   Two slices enqueue for the two cores of     One is granted. The other handle waits on its group list and is
-    one queue SRAM in one cycle                 retried at once.
+4   Two slices enqueue for the two cores of     One is granted. The other handle waits on its group list, and its
+    one queue SRAM in one cycle                 group is retried as soon as it has room.
 5   An enqueue and a dequeue on one queue SRAM  Both take place in that cycle, the write on port A and the read
     in one cycle                                on port B. An entry is never read in the cycle in which it is
                                                 written, because a handle becomes visible to the dequeue only
                                                 after its write edge.
+5a  Both cores of one queue SRAM can dequeue    The even core is dequeued first and the odd core in the next
+    in one cycle                                cycle.
 6   Adds, releases, dispatches and retries      The slice starts one of them every second cycle, chosen
     meet at one slice                           round-robin. The order between them is free, and none waits
                                                 for ever.
@@ -358,10 +369,11 @@ the testbench must accept either order.
     the same register
 12  A counter read while the scheduler domain   The read completes at once, with data 0 and OKAY.
     is in reset or initializing
-13  ``sched_rst_n`` asserted while a counter    The read completes within |L_ACTIVE_FALL| plus |W_READ| cycles
-    read waits                                  of ``fabric_clk``, with OKAY and either 0 or the counter value
-                                                from before the reset. An answer that arrives late never
-                                                completes a later read.
+13  ``sched_rst_n`` asserted while a counter    The read completes by the ``fabric_clk`` edge |L_ACTIVE_FALL|
+    read waits                                  after the assertion, with OKAY and either 0 or the counter value
+                                                from before the reset. An assertion within about one cycle of
+                                                the read's completion can return a mixture of the value's bits
+                                                and 0. An answer that arrives late never completes a later read.
 14  A counter counts in the cycle of its read   Free. The read returns the value before or after that count.
 15  A mask or weight changes while handles are  Handles already in a queue stay there. The new configuration
     queued or waiting                           applies to later picks, and its landing retries every waiting
@@ -381,9 +393,10 @@ and BUSY transfers, and cycles without ``ahb_hsel``, get an OKAY response with
 no wait state. ``ahb_hburst`` and ``ahb_hprot`` are ignored, so each beat of a
 burst is handled as a single transfer.
 
-Only word transfers are supported. A transfer with ``ahb_hsize`` other than 2,
-or with ``ahb_haddr[1:0]`` other than 0, gets the two-cycle ERROR response of
-AHB-Lite and has no effect.
+Only word transfers are supported. A transfer with ``ahb_hsize`` other than 2
+gets the two-cycle ERROR response of AHB-Lite and has no effect. The slave
+ignores ``ahb_haddr[1:0]``, which AHB-Lite requires to be 0 for a word
+transfer.
 
 The wait states of an OKAY transfer are given in the following table. A wait
 state is a data-phase cycle with ``ahb_hreadyout`` low.
@@ -395,7 +408,7 @@ Write, any address                                 0
 Read of ID, STATUS, a configuration register,      |W_READ|
 or an unused address
 Counter read, scheduler domain active              at most |W_COUNTER|
-Counter read, scheduler domain not active          |W_READ|, data 0
+Counter read, scheduler domain not active          0, data 0
 =================================================  ==========================
 
 ``ahb_hrdata`` is valid in the last cycle of the data phase of a read, and is
@@ -433,14 +446,18 @@ The fields of STATUS are given in the following table.
 Bit  Name    Reset              Meaning
 ===  ======  =================  ==================================================
 0    ACTIVE  per scheduler      1 when the scheduler domain is out of reset and
-                                initialized
+                                initialized, as seen through a synchronizer, and
+                                no counter request is left unanswered
 1    COPY    1                  1 while a configuration copy is pending or under
                                 way
 ===  ======  =================  ==================================================
 
-ACTIVE passes through a synchronizer, so it falls within |L_ACTIVE_FALL|
-``fabric_clk`` cycles of the assertion of ``sched_rst_n`` and rises a few
-cycles after initialization ends.
+ACTIVE passes through a synchronizer. A read whose address phase is sampled
+|L_ACTIVE_FALL| or more ``fabric_clk`` edges after the assertion of
+``sched_rst_n`` returns ACTIVE = 0. After the reset, a read sampled 3 or more
+``fabric_clk`` edges after the scheduler's edge |L_INIT| returns ACTIVE = 1. A counter request
+left open by a reset of either domain keeps ACTIVE at 0 until the scheduler
+side has answered it, from the seventh ``sched_clk`` cycle after its reset.
 
 A core c is eligible for group g when bit c of GROUP_MASK[g] is 1, or when
 GROUP_MASK[g] is 0, and when its queue holds fewer handles than GROUP_WEIGHT[g]
@@ -450,18 +467,28 @@ times 8 plus 8. Weight 15, the reset value, allows the full 128.
 ----------------------
 
 The masks and weights are kept in the fabric domain and copied as one
-snapshot into the scheduler domain, which never uses part of a snapshot. A
-copy starts after each write to a GROUP_MASK or GROUP_WEIGHT register, after
-``fabric_rst_n`` ends, and when the scheduler domain becomes active after its
-own reset. A copy is not started while the scheduler domain is not active, and
-a pending copy waits for it. Writes that come while a copy is under way are
-carried by the next copy, which starts when the current one lands, so several
-writes can share one copy.
+snapshot into the scheduler domain, which never uses part of a snapshot
+outside the reset hazard of section 8.2. A copy starts after each write to a
+GROUP_MASK or GROUP_WEIGHT register, after ``fabric_rst_n`` ends, and when the
+fabric side sees STATUS.ACTIVE fall after a scheduler reset. A copy does not
+wait for the scheduler domain to be active. The scheduler side answers it
+from the seventh cycle after its reset ends, so a copy started during a
+scheduler reset lands during the initialization. Writes that come while a
+copy is under way are carried by the next copy, which starts when the current
+one has been answered, so several writes can share one copy.
+
+A scheduler reset that begins while ACTIVE is already 0, for example during
+the initialization, starts no copy. Unless a copy is under way at that time,
+the scheduler then uses the reset values until the next mask or weight
+write.
 
 STATUS.COPY is 1 from the write data phase until the copy that carries the
 write has landed. When STATUS.COPY reads 0, every earlier write is in effect in
-every slice. A copy lands within |L_CFG_COPY| ``fabric_clk`` cycles of its
-start, and its landing retries every group with waiting handles.
+every slice. A copy that starts with no copy under way lands within
+|L_CFG_COPY| ``fabric_clk`` cycles (25.6 to 33.4 ns) after the edge that ends
+the data phase of its write, and its landing retries every group with waiting
+handles. A read of STATUS sampled 3 or more ``fabric_clk`` edges after the
+landing returns COPY = 0, unless a further copy is wanted.
 
 The scheduler domain resets its own copy to the reset values (every mask 0,
 every weight 15) with ``sched_rst_n``. Events accepted after a scheduler reset
@@ -477,8 +504,11 @@ adds events.
 Every counter is 32 bits wide, wraps at 2^32, and is cleared by
 ``sched_rst_n`` alone. A fabric reset and a read leave the counters unchanged.
 Each counter rises by exactly one for each case in the following table. Cases
-in one cycle on several ports or slices are all counted, and a count can reach
-the counter a few cycles after its transfer.
+in one cycle on several ports or slices are all counted. A counter shows its
+case 2 ``sched_clk`` cycles after the edge of the case (the transfer edge,
+or the start edge of a slice operation), and RELEASE_COUNT,
+RELEASE_DISCARD_COUNT and WAIT_COUNT show it after 3 cycles. A handle joins a
+waiting list 6 edges after the start of its operation.
 
 =========================  ===================================================================
 Counter                    Counts each
@@ -522,13 +552,13 @@ of the reset that affects it.
 =====================  ===========================  ======================  =================
 Output                 ``sched_rst_n`` low          ``fabric_rst_n`` low    ``test_rst_n`` low
 =====================  ===========================  ======================  =================
-``add_pkt_ready``      0, until |L_INIT| after      no effect               no effect
-                       the reset ends
+``add_pkt_ready``      0, until edge |L_INIT|       no effect               no effect
+                       after the reset ends
 ``add_noc_ready``      as ``add_pkt_ready``         no effect               no effect
 ``disp_valid``         0                            no effect               no effect
 ``disp_data``          0                            no effect               no effect
-``rel_ready``          0, until |L_INIT| after      no effect               no effect
-                       the reset ends
+``rel_ready``          0, until edge 3 after the    no effect               no effect
+                       reset ends
 ``ahb_hreadyout``      normal                       1                       no effect
 ``ahb_hresp``          normal                       0 (OKAY)                no effect
 ``ahb_hrdata``         normal, counter reads 0      0                       no effect
@@ -537,19 +567,21 @@ Output                 ``sched_rst_n`` low          ``fabric_rst_n`` low    ``te
 =====================  ===========================  ======================  =================
 
 ``ahb_hreadyout`` is high in reset, as AHB-Lite requires of a slave. A
-transfer presented to the slave while ``fabric_rst_n`` is asserted, or within
-|L_FABRIC_EXIT| cycles after it ends, completes with OKAY and no wait state
-and is not performed, so a write has no effect and a read returns 0. The
-first transfer performed is one whose address phase is sampled |L_FABRIC_EXIT|
-or more ``fabric_clk`` edges after ``fabric_rst_n`` rises.
+transfer presented to the slave while ``fabric_rst_n`` is asserted, or whose
+address phase is sampled at the first or second ``fabric_clk`` edge after it
+rises, completes with OKAY and no wait state and is not performed, so a write
+has no effect and a read returns 0. The first transfer performed is one whose
+address phase is sampled |L_FABRIC_EXIT| or more ``fabric_clk`` edges after
+``fabric_rst_n`` rises.
 
 8.2 Effect and minimum length of each reset
 -------------------------------------------
 
 Each reset must be held low for the minimum length in the following table,
 with the clocks named there running. The assertion itself needs no clock
-edge. The testbench applies each reset at this length, alone and together
-with the others.
+edge. The reasons for these lengths are given in the Gundi-EVS
+specification, section 11.4. The testbench applies each reset at this length,
+alone and together with the others.
 
 =================  ==============================  ===================================================
 Reset              Minimum length                  Effect
@@ -557,16 +589,16 @@ Reset              Minimum length                  Effect
 ``sched_rst_n``    4 ``sched_clk`` cycles          Clears every scheduler register, the slices, the
                                                    queues, the holder table, the port registers, the
                                                    counters and the scheduler copy of the configuration.
-                                                   Every event in the block is lost. After the reset
-                                                   the slices initialize for 512 cycles, and the add
-                                                   and release ports show ready |L_INIT| cycles after
-                                                   the reset ends.
-``fabric_rst_n``   4 ``fabric_clk`` cycles and     Clears the AHB-Lite slave and the fabric copy of the
-                   4 ``sched_clk`` cycles          configuration to the reset values, and starts a copy
+                                                   Every event in the block is lost. The release ports
+                                                   are ready from edge 3 after the reset, and the add
+                                                   ports from edge |L_INIT|.
+``fabric_rst_n``   4 ``fabric_clk`` cycles         Clears the AHB-Lite slave and the fabric copy of the
+                                                   configuration to the reset values, and starts a copy
                                                    when it ends. The scheduler keeps working.
 ``test_rst_n``     4 ``test_clk`` cycles           Clears the shift clock divider. All four shift clocks
                                                    are low and the clock muxes select the functional
-                                                   clocks.
+                                                   clocks. It is not synchronized, so it must be
+                                                   released while ``test_shift`` is 0.
 =================  ==============================  ===================================================
 
 A scheduler reset ends the transfers on its ports at once. A transfer takes
@@ -574,13 +606,16 @@ place only at an edge with valid and ready high, so an add, dispatch or
 release that had not been transferred before the assertion did not take
 place. A core that holds an event across a scheduler reset releases it before
 it takes the next one (rule C1), and that release is discarded and counted.
-Between the assertion of ``fabric_rst_n`` and the landing of the copy that
-follows it, the scheduler may use either its previous value or the reset value
-of each configuration bit, which can only widen a mask to all cores or raise
-a weight.
+
+A fabric reset asserted on the edge at which the scheduler side captures a
+copy can leave a mixture of previous and reset bits in the scheduler's
+configuration, until the copy after the reset lands. In such a mixture a mask
+holds a subset of its previous bits, and a mask left at 0 makes every core
+eligible, and a weight is at least its previous value.
 
 With ``test_mode`` at 1 the reset synchronizers are bypassed, so each reset
-acts and ends directly at its pin. Reset edges must not coincide with rising
+acts and ends directly at its pin, and the release and add ports are ready 2
+edges earlier than stated above. Reset edges must not coincide with rising
 edges of the clock of their domain.
 
 8.3 Test reset in shift mode
@@ -618,13 +653,15 @@ write the SRAMs. In the capture mode ``scan_en`` is a timed input on
 ----------------
 
 Four shift clocks of 25 MHz (40 ns) are made from ``test_clk``, one for each
-scan group, and group g owns chains 4g to 4g+3. Edge 1 is the first rising
-edge of ``test_clk`` at which ``test_shift`` is high, and S is edge 1 plus
-|L_SHIFT_START|. In round k (k = 0, 1, ...) the clock of group g rises at
+scan group, and group g owns chains 4g to 4g+3. Shifting needs ``test_mode``
+and ``test_shift`` both high. Edge 1 is the first rising edge of ``test_clk``
+at which both are high, and S is edge 1 plus |L_SHIFT_START|. ``shift_sel``
+rises at edge 3. In round k (k = 0, 1, ...) the clock of group g rises at
 ``test_clk`` edge S + 4k + g and falls two edges later, so the groups rise
-10 ns apart. ``test_shift`` is a timed input on ``test_clk``. A high time of
-H ``test_clk`` cycles gives every group exactly ceiling(H/4) rising edges, so a
-high time of 4N cycles shifts N bits into every chain.
+10 ns apart. ``test_shift`` is a timed input on ``test_clk``. When c
+``test_clk`` edges sample ``test_shift`` high (c at least 2), every group gets
+exactly floor((c-2)/4) + 1 rising edges, so a high time of 4N cycles shifts N
+bits into every chain.
 
 ``scan_in[4g+3:4g]`` is sampled at each rising edge of the clock of group g,
 and the tester changes it at the ``test_clk`` edge on which that clock falls.
@@ -646,9 +683,10 @@ leaves the shift mode in the following order.
 3. Keep ``test_clk`` running while ``test_shift`` is high. The shift edges
    follow section 9.2.
 4. Lower ``test_shift``. The current round finishes, so each group gets its
-   edge of that round, and no new round starts. When all four shift clocks are
-   low the muxes switch back, at most |L_SHIFT_STOP| ``test_clk`` cycles after
-   ``test_shift`` falls.
+   edge of that round, and no new round starts. One ``test_clk`` cycle after
+   the last fall of group 3 ``shift_sel`` falls and the muxes switch back,
+   5 to 8 edges after the first edge that samples ``test_shift`` low, and at
+   most |L_SHIFT_STOP|.
 5. Keep ``scan_en`` high, ``test_clk`` running and ``sched_clk`` and
    ``fabric_clk`` stopped low until then. Then lower ``scan_en`` and start the
    capture pulses.
@@ -658,46 +696,56 @@ leaves the shift mode in the following order.
 =====================
 
 The testbench uses the named parameters of the following table. Each is a
-whole number of cycles of the clock shown. Latencies are measured without
-contention: no other request at the same slice, queue SRAM or core inside the
-window, with empty add FIFOs. A slice starts only on every second edge, so a
-measurement can be one cycle shorter than the parameter for each slice start
-on its path, and it is never longer. The exact values are given in the
-Gundi-EVS specification, section 9.
+whole number of cycles of the clock shown, counted between edges as defined,
+with the transfer edge of section 3.1 as the start of a port latency.
+Latencies are measured without contention: no other request at the same
+slice, queue SRAM or core inside the window, with empty add FIFOs. A slice
+starts only on every second edge, so where the definition says so the
+measured value is either the parameter or one less, depending on the parity of
+the start. The derivation of each value is given in the Gundi-EVS
+specification, section 9.1.
 
 ======================  ======================  ===========  =====  ====================================================
 Name                    Value                   Clock        Bound  Definition
 ======================  ======================  ===========  =====  ====================================================
-``L_INIT``              |L_INIT|                sched_clk           From the first edge with ``sched_rst_n`` high to the
-                                                                    first cycle with ``add_pkt_ready``,
-                                                                    ``add_noc_ready`` and ``rel_ready`` high
+``L_INIT``              |L_INIT|                sched_clk           Edge at which ``add_pkt_ready`` and ``add_noc_ready``
+                                                                    rise after a reset, counting edge 1 as the first
+                                                                    edge with ``sched_rst_n`` high. Exact.
 ``L_ADD_DISPATCH``      |L_ADD_DISPATCH|        sched_clk           From an add transfer (atomic event of a free flow,
-                                                                    or parallel event) to ``disp_valid`` high on an idle
-                                                                    core with an empty queue
+                                                                    or parallel event) to the edge at which
+                                                                    ``disp_valid`` rises on an idle core with an empty
+                                                                    queue. This value or one less.
 ``L_RELEASE_QUEUE``     |L_RELEASE_QUEUE|       sched_clk    8      From a release transfer to the queue write edge of
-                                                                    the flow's next event
-``L_QUEUE_DISPATCH``    |L_QUEUE_DISPATCH|      sched_clk           From a queue write edge to ``disp_valid`` high on an
-                                                                    idle core whose queue was empty
-``L_RELEASE_DISPATCH``  |L_RELEASE_DISPATCH|    sched_clk           From a release transfer to ``disp_valid`` high for
-                                                                    the flow's next event on an idle core, the sum of
-                                                                    the two above
-``L_RELEASE_BUSY``      |L_RELEASE_BUSY|        sched_clk           Cycles with ``rel_ready`` low after the transfer of
-                                                                    an atomic release
-``L_CFG_COPY``          |L_CFG_COPY|            fabric_clk          From the start of a copy to its landing in every
-                                                                    slice, with both clocks at their nominal rates
-``L_ACTIVE_FALL``       |L_ACTIVE_FALL|         fabric_clk          From the assertion of ``sched_rst_n`` to
-                                                                    STATUS.ACTIVE = 0
-``L_FABRIC_EXIT``       |L_FABRIC_EXIT|         fabric_clk          From the rise of ``fabric_rst_n`` to the first
-                                                                    address phase that is performed
+                                                                    the flow's next event. This value or one less.
+``L_QUEUE_DISPATCH``    |L_QUEUE_DISPATCH|      sched_clk           From a queue write edge to the edge at which
+                                                                    ``disp_valid`` rises on an idle core whose queue was
+                                                                    empty. Exact.
+``L_RELEASE_DISPATCH``  |L_RELEASE_DISPATCH|    sched_clk           From a release transfer to the edge at which
+                                                                    ``disp_valid`` rises for the flow's next event on an
+                                                                    idle core, the sum of the two above. This value or
+                                                                    one less.
+``L_RELEASE_BUSY``      |L_RELEASE_BUSY|        sched_clk           Cycles with ``rel_ready`` low, from the transfer
+                                                                    edge of an atomic release. This value or one less.
+``L_CFG_COPY``          |L_CFG_COPY|            fabric_clk          Most cycles from the edge that ends the data phase
+                                                                    of a mask or weight write to the landing of its copy
+                                                                    in every slice, with no copy under way and both
+                                                                    clocks at their nominal rates
+``L_ACTIVE_FALL``       |L_ACTIVE_FALL|         fabric_clk          Edges after the assertion of ``sched_rst_n`` from
+                                                                    which an address phase reads STATUS.ACTIVE = 0
+``L_FABRIC_EXIT``       |L_FABRIC_EXIT|         fabric_clk          Edges after the rise of ``fabric_rst_n`` at which
+                                                                    the first performed address phase is sampled
 ``W_READ``              |W_READ|                fabric_clk          Wait states of a register read (section 6.1)
 ``W_COUNTER``           |W_COUNTER|             fabric_clk          Most wait states of a counter read while the
-                                                                    scheduler domain is active
+                                                                    scheduler domain is active. A simulation at the
+                                                                    nominal clock rates gives 4 or 5.
 ``L_SHIFT_START``       |L_SHIFT_START|         test_clk            From edge 1 of section 9.2 to the first rising edge
-                                                                    of the group 0 shift clock
-``L_SHIFT_STOP``        |L_SHIFT_STOP|          test_clk            Most cycles from the fall of ``test_shift`` to the
-                                                                    switch of the clock muxes
+                                                                    of the group 0 shift clock. Exact.
+``L_SHIFT_STOP``        |L_SHIFT_STOP|          test_clk            Most edges from the first edge that samples
+                                                                    ``test_shift`` low to the fall of ``shift_sel``,
+                                                                    which switches the clock muxes
 ======================  ======================  ===========  =====  ====================================================
 
 The bound column gives the limit that the specification sets, where there is
 one. ``L_RELEASE_QUEUE`` is not visible at the ports, and the testbench
-measures it at the queue write of the queue manager.
+measures it at the queue write of the queue manager. ``L_QUEUE_DISPATCH`` is
+exact because a queue write is always on an edge of its slice's own parity.

@@ -8,7 +8,7 @@ Gundi-EVS Specification
 
 Gundi-EVS is the atomic-flow event scheduler of a gateway network processor,
 built in IHP SG13G2 for 128 MHz. Events arrive on two add-work ports. A hash
-of each event's flow tag selects one of four scheduling slices, and each slice
+of each event's flow tag selects one of five scheduling slices, and each slice
 keeps its flows' pending events in linked lists in SRAM. A flow is held by at
 most one core at a time. When its core releases it, the slice pops the flow's
 next event and queues it on the least-loaded eligible core. Sixteen dispatch
@@ -47,21 +47,25 @@ slice's list for its group until a retry operation places it.
 
 The following table gives the main figures of the design.
 
-=====================================  ===============================================
+=====================================  ======================================================
 Item                                   Value
-=====================================  ===============================================
-Slices (``NUM_SLICES``)                4 (2 to 5 accepted)
+=====================================  ======================================================
+Slices (``NUM_SLICES``)                5, set from the first synthesis (2 to 5 accepted)
 Cores, groups                          16, 16
 Flow contexts per slice                512
 Event entries per slice                512, of which 32 are kept for interconnect adds
 Queue per core                         128 handles
 Slice operation rate                   one operation every 2 cycles
-Release to queue write                 at most 8 cycles without contention
+Release to queue write                 7 or 8 cycles without contention (at most 8)
 Scheduler, fabric and test clocks      128 MHz, 100 MHz, 100 MHz, all asynchronous
 Shift clocks                           four of 25 MHz, 10 ns apart
-SRAMs                                  12 of 512x64 single-port, 8 of 256x16 two-port
-Standard cells                         about 105,000, or 1.9 mm2 (estimate)
-=====================================  ===============================================
+SRAMs                                  15 of 512x64 single-port, 8 of 256x16 two-port
+Standard cells                         76,329 at the first synthesis (planned about 105,000)
+=====================================  ======================================================
+
+The cell count is that of the run record Sizing of NUM_SLICES, before scan
+flops, clock trees and timing repair are added in the layout. Five slices come
+nearest the planned size, and the block stays about a third under it.
 
 
 2. Formats
@@ -153,11 +157,14 @@ port register.
 Field          Width  Meaning
 =============  =====  =====================================================
 valid          1      The port register or the core holds an event
-taken          1      The core has taken it (dispatch transfer)
 parallel       1      The event is parallel
 slice          3      Slice of the event
 context index  9      Flow context of the event
 =============  =====  =====================================================
+
+The entry has no taken flag. The event counts as taken while the entry is
+valid and the port register is empty, because the port register empties only
+at the dispatch transfer.
 
 Each slice keeps, in flops, a head (9 bits), a tail (9 bits) and a count (10
 bits) for the waiting list of each of the 16 groups.
@@ -183,34 +190,41 @@ are serialized together. This costs only parallelism and is safe. The
 following table gives examples for checking a model.
 
 ============  ======  ===========  ======  ===================
-Tag           h       ctx          sel     slice (4 slices)
+Tag           h       ctx          sel     slice (5 slices)
 ============  ======  ===========  ======  ===================
 0x0000_0000   0x0000  0x000 (0)    0x00    0
-0x0000_0001   0x0001  0x001 (1)    0x80    0
-0x1234_5678   0x444C  0x06E (110)  0x62    2
-0xDEAD_BEEF   0x6042  0x072 (114)  0x41    1
-0x8000_0000   0x8000  0x040 (64)   0x80    0
+0x0000_0001   0x0001  0x001 (1)    0x80    3
+0x1234_5678   0x444C  0x06E (110)  0x62    3
+0xDEAD_BEEF   0x6042  0x072 (114)  0x41    0
+0x8000_0000   0x8000  0x040 (64)   0x80    3
 ============  ======  ===========  ======  ===================
 
-With 3 slices these tags give slices 0, 2, 2, 2 and 2, and with 5 slices 0, 3,
-3, 0 and 3.
+With 4 slices these tags give slices 0, 0, 2, 1 and 0, and with 3 slices 0, 2,
+2, 2 and 2.
 
 
 4. Ingress
 ==========
 
-Each add-work port has a skid register, so that its ready output comes from a
-register and the port can take an event in every cycle. The hash is computed
-from the skid register, and the event is written into the add FIFO of its
-slice for its source, which is two entries deep. Each slice has one FIFO for
-each port, so a full slice holds up its own port only, and the packet input
-port never blocks the interconnect port.
+Each add-work port has a skid buffer of two entries, so that its ready output
+comes from a register and the port can take one event in every cycle. The
+hash is computed from the head of the skid buffer, and the event moves into
+the add FIFO of its slice for its source, which is two entries deep. An event
+transferred at edge e shows as valid at the head of its add FIFO from edge
+e+1. Each slice has one FIFO for each port, so a full slice holds up its own
+port only, and the packet input port never blocks the interconnect port.
 
-Events of type 2 or 3 are taken at the port, counted on ADD_DROP_COUNT and
-discarded in the ingress. Both ports can drop an event in one cycle, so the
-ingress holds a second drop count for one cycle where needed, and every
-reserved event is counted exactly once. The ready outputs stay low until
-every slice has finished its initialization (section 11.1).
+The skid buffer is served in order. While the FIFO that its head targets is
+full, the port takes two more events into the skid buffer and then drops
+ready, even if the second event is for another slice. Ready rises again at the
+edge at which the head leaves.
+
+Events of type 2 or 3 are taken at the port and discarded when they leave the
+skid buffer, and each is then counted on ADD_DROP_COUNT. The count takes one
+event per cycle, so when both ports hold a reserved event at their heads in
+one cycle they take turns, and every reserved event is counted exactly once.
+The ready outputs stay low until every slice has finished its initialization
+(section 5.7).
 
 
 5. Slice
@@ -258,53 +272,71 @@ arrival order. A parallel event joins a waiting list directly.
 5.2 SRAM slot table
 -------------------
 
-Each slice SRAM has two access slots for every operation, one read slot and
-one write slot, on edges of opposite parity. An operation started at edge t
-uses the slots of the following table. The next operation of the slice uses
-the same slots two edges later, so no two operations meet in one slot.
+Each slice SRAM has two access slots for every operation, one on an edge of
+each parity. An operation started at edge t uses the slots of the following
+table. The next operation of the slice uses the same slots two edges later, so
+no two operations meet in one slot.
 
-=====  ====================  ==================================  ===============================
+=====  ====================  ==================================  ===================================
 Edge   CTX                   EVA                                 EVB
-=====  ====================  ==================================  ===============================
+=====  ====================  ==================================  ===================================
 t+1    read context
 t+2    context registered
-t+3                          add: read next free entry           add: write attributes
-                             dispatch: read word                 dispatch, release, retry: read
-t+4                          add: write word                     add: link write into old tail
-                             dispatch: write free link
-t+6    write context
-=====  ====================  ==================================  ===============================
+t+3                          add: read next free entry
+                             dispatch: read word
+t+4                          add: write word                     add: write attributes
+                             dispatch: write free link           dispatch, release, retry: read
+t+5                                                              link write into an old tail
+t+8    write context
+=====  ====================  ==================================  ===================================
 
-The retry's masked context write uses the t+6 slot. A parallel add writes no
-context, and the slot is left unused.
+A release with an empty pending list makes no EVB access. The link write at
+t+5 appends the event to its flow's pending list or to its group's waiting
+list, using the bit mask of EVB bits 59:47. The context is written at t+8,
+after the EVB read of a release's head has given the new head and head group.
+A retry writes only the holder core of an atomic event, with a masked write in
+the same slot. A parallel add writes no context.
+
+The pick starts in cycle t+2, its result is valid in cycle t+4, and the
+enqueue request is shown in cycle t+4. A dispatch returns its event on the
+return bus in cycle t+6.
 
 5.3 Context forwarding
 ----------------------
 
-The context is written at t+6, but the next two operations read it at t+3 and
-t+5. Each slice therefore keeps the two pending context writes and forwards
-them field by field into an operation that reads the same context index, the
-younger write taking precedence. Count, holder valid and tail of an add or
-release are known in cycle t+2, one cycle after the read. Head, head group and
-holder core of a release are known after its EVB read and pick. Back-to-back
-adds and releases to one flow therefore never stall, in any order.
+The context is read at t+1, but the three older operations of the slice write
+theirs at t+2, t+4 and t+6, after that read. Each slice therefore keeps the
+three pending context writes and forwards them field by field into an
+operation that reads the same context index, the youngest write taking
+precedence. Count, holder valid and tail of an add or release are known in
+cycle t+2, one cycle after the read. Head, head group and holder core of a
+release are known after its EVB read and pick. A release of a flow is never in
+flight while another release of that flow is, because the next release
+follows a whole dispatch of the flow's event. Back-to-back adds and releases
+to one flow therefore never stall, in any order.
 
 The following orders on one flow were traced through the slot table, the
-forwarding and the free list: add then release, release then add, add,
+forwarding and the free lists: add then release, release then add, add,
 release and add, and a dispatch followed by an add that reuses the freed
 entry. The outcome of each is that of the start order.
 
-5.4 Free list
--------------
+5.4 Free lists
+--------------
 
-The free list is a stack threaded through EVA, with its head and a count of
-free entries in registers. A dispatch pushes its entry at t+4 by writing the
-old head into the entry's EVA word. An add pops the head and reads the next
-free index from EVA at t+3. The next add may be started at t+2 and reads EVA at
-t+5, so the index read at t+3 must reach the EVA address register at t+4.
-This path passes one 2:1 multiplexer after the SRAM read data, and its margin
-is derived in section 15.2. A dispatch followed by an add takes the entry that
-the dispatch has just freed, which the EVA write at t+4 has already linked.
+The free entries are kept on two lists, each a stack threaded through EVA
+with its head and count in registers. After initialization the first list
+holds entries 0 to 255 and the second entries 256 to 511. An add pops the head
+of the longer list at its start and reads the next free index from EVA at
+t+3, and the list head is reloaded from that read at t+5, so the operation
+started at t+2 cannot pop the same list. Back-to-back adds therefore
+alternate between the lists. When one list is empty, adds are started at most
+on every second start edge, that is every four cycles. A dispatch pushes its
+entry onto the shorter list, or onto the list without a pop in flight, by
+writing the old head into the entry's EVA word at t+4.
+
+The packet input reservation counts the entries of both lists. An add from
+the packet input FIFO is started only while more than 32 entries are free,
+counting the pop of an add started at the previous start edge.
 
 5.5 Waiting lists and retries
 -----------------------------
@@ -313,15 +345,19 @@ The queue manager sends every slice a 16-bit vector ``room_limit`` of the
 groups that have an eligible core with room, and a vector ``room_any`` of the
 groups that have a masked core with fewer than 128 handles. Each group of a
 slice has a retry flag. The flag is set by a depth fall, by the landing of a
-configuration copy (the copy after a reset included), and by a handle that
-joins the list only because its enqueue was denied. It is cleared when a
-retry of the group finds no eligible core with room. A retry of group g is
-started when its flag is set, its list is not empty and ``room_limit[g]`` is 1.
-Failing retries therefore take no operation slots while the group has no room.
+configuration copy (the copy after a reset included), and by a denied
+enqueue, because the room that the pick saw may stay free with no depth
+falling. The start of a retry clears the flag. The retry sets it again when it
+places its handle, so the next handle follows, and when its enqueue is denied.
+A retry that finds no eligible core with room leaves it clear. A retry of
+group g is started when its flag is set, its list is not empty, no other retry
+of the group is in flight and ``room_limit[g]`` is 1. Failing retries
+therefore take no operation slots while the group has no room.
 
-A retry needs the list head that the previous retry of the same group read
-from EVB, so two retries of one group are started at least four cycles apart.
-Retries of different groups can follow each other every two cycles.
+A retry needs the list head that the previous retry of the same group leaves,
+which is updated at t+6, so two retries of one group are started at least
+eight cycles apart. Retries of different groups can follow each other every
+two cycles.
 
 5.6 Starvation guard
 --------------------
@@ -339,11 +375,15 @@ falls, so it cannot take the queues from the heavier group.
 ------------------
 
 After the scheduler reset each slice writes every context to zero and threads
-the free list through EVA, entry i pointing to entry i+1, one entry per
+the free lists through EVA, entry i pointing to entry i+1, one entry per
 cycle. Its ``init_done`` output rises when both are done, after 512 cycles. No
-operation is started before, and the add and release ports stay not ready until
-every slice is done. EVB and the queue SRAMs are not initialized, because an
-entry is always written before it is read.
+operation is started before, and the add ports stay not ready until every
+slice is done (``L_INIT`` in section 9.1). The release ports are ready from
+the third edge after the reset ends. A release during the initialization finds
+no valid holder entry, so it is discarded and counted. EVB and the queue SRAMs
+are not initialized, because an entry is always written before it is read.
+The link of entry 255 points to entry 256 and that of entry 511 to entry 0,
+but the counts end each list, so these links are never followed.
 
 
 6. Core pick
@@ -354,8 +394,9 @@ is eligible for group g when the group's mask is 0 or has bit c set, and its
 depth is below the group's limit, the weight times 8 plus 8. The picker takes
 the eligible core with the least depth. Ties go to the first eligible core at
 or after a start core, which is (slice index times 4 plus rotation) mod 16,
-and the rotation advances by one after every pick. With ``ignore_limit`` set
-by the starvation guard the limit is replaced by 128.
+and the rotation advances by one after every pick of the slice. Slice 4
+therefore starts its rotation at core 0, as slice 0 does. With
+``ignore_limit`` set by the starvation guard the limit is replaced by 128.
 
 The depth of this slice's own enqueue still in flight is not yet in the depth
 vector, so the picker adds it (``own_pending``). The pick is registered twice:
@@ -363,9 +404,13 @@ vector, so the picker adds it (``own_pending``). The pick is registered twice:
 cycle k+2. The comparison of 16 depths and the depth update of the chosen core
 both close in these two cycles.
 
-Picks of one core by several slices in one cycle are granted by the queue
-manager while room remains, with a priority that rotates every cycle, and the
-denied handles wait and retry. A queue therefore never exceeds 128 handles.
+The picker reads the depths in cycle t+2 and the enqueue is granted in cycle
+t+4, so the grants of other slices in cycles t+2 and t+3 are not in the depths
+that it compared, at most one for each cycle. After a granted enqueue of
+group g a queue therefore holds at most the limit of group g plus 2 handles.
+The queue manager grants an enqueue only while the queue holds fewer than 128
+handles, with a priority between slices that rotates every cycle, and a denied
+handle waits and is retried. A queue therefore never exceeds 128 handles.
 
 
 7. Queues and dispatch
@@ -375,30 +420,35 @@ denied handles wait and retry. A queue therefore never exceeds 128 handles.
 -----------------
 
 The queue manager keeps, for each core, a depth counter (handles granted and
-not yet dequeued), a written count (handles written and not yet dequeued), a
-head and a tail pointer of 7 bits, and one dispatch-outstanding bit. Queue
-SRAM k holds core 2k at addresses 0 to 127 and core 2k+1 at addresses 128 to
-255.
+not yet dequeued), a head and a tail pointer of 7 bits, and one
+dispatch-outstanding bit. Queue SRAM k holds core 2k at addresses 0 to 127 and
+core 2k+1 at addresses 128 to 255.
 
 A slice shows its enqueue request from registers in cycle k, and the grant is
-decided in that cycle. A grant needs the depth plus earlier grants to the same
-core in that cycle to stay below 128, and no other grant to the same SRAM in
-that cycle. On a grant the depth rises at edge k+1, the port A write
-registers load at edge k+1 and the SRAM writes at edge k+2, the queue write
-edge. The written count rises after that edge.
+decided combinationally in that cycle. A grant needs the depth of the core to
+be below 128 and no request ahead of it in the rotating slice priority to the
+same SRAM, so at most one handle is granted for each SRAM in a cycle. On a
+grant the depth shows the new handle in cycle k+1, the port A write registers
+load at edge k+1 and the SRAM writes at edge k+2, the queue write edge.
 
-The queue manager dequeues core c when the core can take an event (its port
-register and holder entry are empty), its written count is not zero, its
-dispatch-outstanding bit is clear and port B of its SRAM is free. Cores 2k and
-2k+1 take turns on port B. The outstanding bit is set at the dequeue and
-cleared when the event is loaded into the port register, so only one event is
-ever on its way to a core. An enqueue and a dequeue on one SRAM proceed in the
-same cycle, and an entry is never read in the cycle in which it is written,
-because the 2P macro has no collision logic and the written count rises only
-after the write edge.
+The handles stored in an SRAM are the depth less a write still in the write
+registers, so no separate written count is kept. The queue manager dequeues
+core c when its ``can_take`` is high, a handle is stored, and its
+dispatch-outstanding bit is clear. When both cores of one SRAM can dequeue in
+one cycle, the even core wins port B, and the odd core follows in the next
+cycle because the even core is then outstanding. A dequeue decided in cycle j
+reads port B at edge j+2, and the handle is shown to its slice as a dispatch
+request from edge j+4 until the slice takes it. For an idle core with an empty
+queue the dequeue is decided in the cycle of the queue write edge w, so the
+request shows from edge w+4. An entry is therefore read two edges after its
+write at the earliest, which the 2P macro needs because it has no collision
+logic. The outstanding bit is set at the dequeue and cleared when the event is
+loaded into the port register, so only one event is ever on its way to a core.
 
-The queue manager also produces ``room_limit``, ``room_any`` and a one-cycle
-``depth_fall`` pulse after any dequeue, all from registers.
+``room_limit`` and ``room_any`` are registered from the depths and the
+scheduler copy of the configuration, so they follow both with one cycle of
+delay. ``depth_fall`` is a one-cycle pulse in the cycle after the depth shows
+a fall, together with the room that the fall gives.
 
 7.2 Dispatch ports and holder table
 -----------------------------------
@@ -406,26 +456,36 @@ The queue manager also produces ``room_limit``, ``room_any`` and a one-cycle
 The dequeued handle is sent to its slice as a dispatch request. The slice's
 dispatch operation returns the event, its context index and its parallel bit
 on a return bus, and the port whose core matches loads its port register and
-writes its holder entry (valid set, taken clear). ``disp_ready`` enters the
-next state of ``disp_valid`` directly, so an event is never offered twice.
-The 96 data flops of each port register stand behind one clock gate, enabled
-by the load.
+writes its holder entry at the next edge. ``ret_valid`` in cycle k therefore
+gives ``disp_valid`` and the ``loaded`` pulse to the queue manager in cycle
+k+1. ``disp_ready`` enters the next state of ``disp_valid`` directly, so an
+event is never offered twice. The 96 data flops of each port register stand
+behind one clock gate, enabled by the load. ``can_take`` is a register, high
+while the holder entry is not valid.
 
-A release transfer acts on the holder entry only when it is valid and taken.
-A parallel entry is then cleared in the port without a slice operation. An
-atomic entry is cleared and becomes a release request to its slice, and
-``rel_ready`` stays low until the slice takes it. A release that finds no
-taken event is discarded and counted. This rule also keeps a release from
-before a scheduler reset away from the flow of a new event.
+A release transfer acts on the holder entry only when the event is taken,
+that is while the entry is valid and the port register is empty. A parallel
+entry is then cleared in the port without a slice operation. An atomic entry
+is cleared and sets the port's release request (``rel_pend``) at the transfer
+edge, with the slice and context index of the event, and ``rel_ready`` falls
+at the same edge. The slice takes the request with a one-cycle pulse in cycle
+j, and ``rel_ready`` rises at edge j+1. A release that finds no taken event is
+discarded and counted. This rule also keeps a release from before a scheduler
+reset away from the flow of a new event. ``rel_ready`` rises at the first edge
+after the scheduler reset ends, and releases during the initialization are
+discarded because no holder entry is valid. It rises at the third
+``sched_clk`` edge after ``sched_rst_n`` rises.
 
 7.3 Return buses
 ----------------
 
 Two slices of opposite start parity share one 96-bit return bus (slice s on
 bus s/2), because each returns at most one event every two cycles and the two
-never return in the same cycle. This halves the wires that reach the west
-strip and makes the port multiplexers 2:1. With an odd number of slices the
-last bus has one slice.
+never return in the same cycle. With five slices there are three buses, for
+slices 0 and 1, slices 2 and 3, and slice 4 alone. This makes the port
+multiplexers 3:1 where a bus for each slice would need 5:1. Every slice drives
+its bus fields to 0 when it returns no event, and the merge of two slices also
+selects the fields by valid.
 
 
 8. Configuration and counters
@@ -437,18 +497,30 @@ groups 4b to 4b+3 on the fabric clock of scan group b. A copy loads a
 snapshot of all banks and toggles a request, and the snapshot is held stable
 until the scheduler side has answered. The scheduler side synchronizes the
 toggle, loads the snapshot into its own registers, pulses ``cfg_landed`` to
-every slice and returns the toggle as its acknowledge. The fabric side starts
-a new copy only when the acknowledge equals its request and the scheduler
-domain is active, so an acknowledge from before a reset of either side can
-never pass for the answer to a later copy.
+every slice and returns the toggle as its acknowledge. The copy lands at the
+third ``sched_clk`` edge after the toggle. The fabric side starts a new copy
+only when the acknowledge equals its request, and it does not wait for the
+scheduler domain to be active. A copy is wanted after a mask or weight write,
+after the fabric reset, and when the synchronized active status falls, which
+is how a scheduler reset is seen on the fabric side. The fall is taken two
+cycles late, so that the synchronized acknowledge already shows its reset
+value and the copy is sure to be answered.
 
 A counter read sends the counter address and a request toggle the same way,
 and the scheduler side returns a held 32-bit value with its acknowledge. The
 fabric side abandons a waiting read with data 0 when the synchronized active
 status falls, and it sends no new request until the acknowledge again
-equals the request. The scheduler side answers every request from the end of
-its reset on, during the initialization as well, so the two agree again
-before the domain becomes active.
+equals the request. The scheduler side ignores both request toggles for 7
+cycles after its reset ends, by which time the snapshot and the counter
+address have settled, and then answers every request, during the
+initialization as well. The two sides therefore agree again before the domain
+becomes active. STATUS.ACTIVE is the synchronized active status with no
+counter request left unanswered.
+
+Each counter event is registered in its unit and once more before it is
+added, so a counter shows its event two cycles after the event's edge. The
+release, discard and wait counters add a further cycle for the sum of their
+16 or 5 inputs, so they lag by three cycles.
 
 The following table lists the clock-domain crossings.
 
@@ -470,60 +542,115 @@ Reset releases             each domain      Two-flop reset synchronizer, bypasse
 9.1 Derived latencies
 ---------------------
 
-The latencies follow from the slot table and the handshake rules. A release
-transfer at edge e sets the port's release request, which the slice sees in
-cycle e and starts at edge t = e+1, or at e+2 when it has to wait for its
-start parity. The context is registered at t+2, the pick starts in cycle t+2
-and gives its result in cycle t+4, the enqueue is granted in cycle t+4 and the
-handle is written at edge t+6. The release-to-queue latency is therefore 7
-cycles, or 8 with the parity wait, within the required 8.
+The latencies follow from the slot table and the handshake rules, and they
+were confirmed by a short simulation of the RTL. Edges are counted as in the
+Gundi-EVS interface, section 3.1. A slice starts only on edges of its own
+parity, so a start waits one cycle when its request arrives on the other
+parity. Each latency below has at most one such wait.
 
-From the queue write edge w the written count allows the dequeue in cycle w,
-port B reads at edge w+2 and the handle reaches its slice as a dispatch
-request in cycle w+3. The dispatch operation starts at w+4 or w+5, reads EVA
-and EVB at t+3 and returns the event in cycle t+4, and the port register
-shows it at edge t+5. An add passes the skid register and the hash before it
-reaches its FIFO, so its slice starts it two or three cycles after the
-transfer.
+A release transfer at edge e sets the port's release request, which the slice
+sees in cycle e and starts at edge t = e+1, or at e+2 after a parity wait. The
+context is registered at t+2, the pick gives its result in cycle t+4, the
+enqueue is granted in cycle t+4 and the handle is written at edge t+6. The
+release-to-queue latency is therefore 7 cycles, or 8 with the parity wait,
+within the required 8. The slice's take pulse is in cycle t, so ``rel_ready``
+is low in cycles e to t, for 2 or 3 cycles.
+
+From the queue write edge w the dequeue is decided in cycle w, port B reads at
+edge w+2 and the dispatch request shows from edge w+4. A queue write is always
+on an edge of the slice's own parity (t+6), so the dispatch starts at exactly
+w+6, returns its event in cycle w+12, and ``disp_valid`` rises at edge w+13.
+An add transferred at edge e is at the head of its add FIFO from edge e+1 and
+is started at e+2 or e+3, so its handle is written at e+8 or e+9.
+
+After a reset the synchronizer releases the domain at edge 2, counting edge 1
+as the first ``sched_clk`` edge with ``sched_rst_n`` high. The slices write
+addresses 0 to 511 at edges 4 to 515, ``init_done`` rises at edge 515 and the
+add ports' ready registers at edge 516.
+
+The copy toggle leaves the fabric side at the ``fabric_clk`` edge after the
+edge that ends the data phase of the write. It lands at the third
+``sched_clk`` edge after the toggle, which is 25.6 to 33.4 ns after the end of
+the data phase at the nominal clock rates.
+
+A counter read toggles its request at the end of the address phase. The
+scheduler side answers at its third edge after the toggle, and the answer
+passes two fabric flops before ``ahb_hreadyout`` rises. That gives 4 or 5 wait
+states at the nominal clock rates, and one more for a metastable sample in
+each of the two synchronizers, or 6 in all at worst. A counter read while the
+scheduler domain is not active has no wait state and returns 0 with OKAY.
 
 The following table gives the planned value of each parameter of the
-interface, and the value that the RTL gives. Both count the worse parity.
+interface and the value of the RTL, which is the worse parity where there are
+two. The last column gives the other value.
 
-=======================  ============  ===================================================
-Parameter                Planned       RTL
-=======================  ============  ===================================================
-``L_INIT``               about 516     |L_INIT|
-``L_ADD_DISPATCH``       about 19      |L_ADD_DISPATCH|
-``L_RELEASE_QUEUE``      8             |L_RELEASE_QUEUE|
-``L_QUEUE_DISPATCH``     10            |L_QUEUE_DISPATCH|
-``L_RELEASE_DISPATCH``   18            |L_RELEASE_DISPATCH|
-``L_RELEASE_BUSY``       2 or 3        |L_RELEASE_BUSY|
-``L_CFG_COPY``           about 8       |L_CFG_COPY|
-``L_ACTIVE_FALL``        3             |L_ACTIVE_FALL|
-``L_FABRIC_EXIT``        3             |L_FABRIC_EXIT|
-``W_READ``               1             |W_READ|
-``W_COUNTER``            about 8       |W_COUNTER|
-``L_SHIFT_START``        about 4       |L_SHIFT_START|
-``L_SHIFT_STOP``         about 8       |L_SHIFT_STOP|
-=======================  ============  ===================================================
+=======================  ============  ======================  ========================
+Parameter                Planned       RTL                     Other parity
+=======================  ============  ======================  ========================
+``L_INIT``               about 516     |L_INIT|                none
+``L_ADD_DISPATCH``       about 19      |L_ADD_DISPATCH|        21
+``L_RELEASE_QUEUE``      8             |L_RELEASE_QUEUE|       7
+``L_QUEUE_DISPATCH``     10            |L_QUEUE_DISPATCH|      none
+``L_RELEASE_DISPATCH``   18            |L_RELEASE_DISPATCH|    20
+``L_RELEASE_BUSY``       2 or 3        |L_RELEASE_BUSY|        2
+``L_CFG_COPY``           about 8       |L_CFG_COPY|            none
+``L_ACTIVE_FALL``        3             |L_ACTIVE_FALL|         none
+``L_FABRIC_EXIT``        3             |L_FABRIC_EXIT|         none
+``W_READ``               1             |W_READ|                none
+``W_COUNTER``            about 8       |W_COUNTER|             4 or 5 in simulation
+``L_SHIFT_START``        about 4       |L_SHIFT_START|         none
+``L_SHIFT_STOP``         about 8       |L_SHIFT_STOP|          5 to 8, see section 12.2
+=======================  ============  ======================  ========================
 
-``L_INIT`` is the two-cycle reset synchronizer, the 512 initialization cycles
-and the registered ``init_done`` and ready outputs. ``L_CFG_COPY`` is two
-synchronizer stages and one register on each side, in cycles of the slower
-fabric clock.
+Each value is derived as follows.
+
+- ``L_INIT`` is 516: the two-edge reset synchronizer, 512 initialization
+  writes from edge 4 to 515 and the registered ready at edge 516.
+- ``L_ADD_DISPATCH`` is 22: queue write at e+9 (or e+8) and 13 cycles from the
+  queue write to ``disp_valid``.
+- ``L_RELEASE_QUEUE`` is 8: start at e+2 (or e+1) and the queue write 6 edges
+  after the start.
+- ``L_QUEUE_DISPATCH`` is 13: request at w+4, start at w+6, return in cycle
+  w+12 and ``disp_valid`` at w+13.
+- ``L_RELEASE_DISPATCH`` is 21, the sum of the two above.
+- ``L_RELEASE_BUSY`` is 3: ``rel_ready`` low from the transfer edge until the
+  edge after the take pulse.
+- ``L_CFG_COPY`` is 4: the copy lands at most 33.4 ns after the edge that ends
+  the write's data phase, which is within 4 cycles of ``fabric_clk``.
+- ``L_ACTIVE_FALL`` is 3: the active status is cleared at once by the reset
+  and passes two fabric flops, so an address phase sampled at the third
+  ``fabric_clk`` edge after the assertion reads 0.
+- ``L_FABRIC_EXIT`` is 3: the synchronizer releases the fabric domain at the
+  second ``fabric_clk`` edge after the rise of ``fabric_rst_n``, and the
+  address phase sampled at the third edge is the first performed.
+- ``W_READ`` is 0: the read data is selected in the address phase and
+  registered at its end.
+- ``W_COUNTER`` is 6, derived above.
+- ``L_SHIFT_START`` is 4: ``shift_sel`` rises at edge 3 and group 0 at edge 5,
+  counting edge 1 as the first ``test_clk`` edge that samples ``test_mode``
+  and ``test_shift`` high.
+- ``L_SHIFT_STOP`` is 8: ``shift_sel`` falls one cycle after the last fall of
+  group 3 (section 12.2).
+
+An edge that meets the setup time of a synchronizer only by chance can add one
+cycle to ``L_ACTIVE_FALL``, ``L_FABRIC_EXIT``, ``L_CFG_COPY`` and
+``L_SHIFT_START``. This does not happen in simulation, where a reset or pin
+never changes on an edge of the clock that samples it.
 
 9.2 Throughput
 --------------
 
 Each slice completes one add, release, dispatch or retry every two cycles,
 which is 64 million operations a second at 128 MHz. An atomic event costs its
-slice three operations and a parallel event two, so four slices carry up to
-85 million atomic or 128 million parallel events a second, against the 256
-million a second that the two add ports can take. The slice is the limit of
-the design by a factor of three, and the add FIFOs and skid registers absorb
-only short bursts. A core whose queue holds a handle is offered its next
-event about 10 cycles after its release, so with short work times sixteen
-cores take events faster than four slices can deliver them.
+slice three operations and a parallel event two, so five slices carry up to
+107 million atomic or 160 million parallel events a second, against the 256
+million a second that the two add ports can take. The slices are the limit of
+the design by a factor of about 2.4, and the add FIFOs and skid buffers absorb
+only short bursts. A core whose queue holds a handle is offered its next event
+12 or 13 cycles after its release: the dequeue is decided in the cycle after
+the release edge, and the dispatch then takes the path of section 9.1 from the
+request on. With short work times sixteen cores therefore take events faster
+than five slices deliver them.
 
 
 10. Clocking
@@ -559,15 +686,16 @@ registers that capture their read data, at the slow corner (section 15.2).
 10.3 Scan groups
 ----------------
 
-The four scan groups are contiguous regions of the floorplan. Their first
-assignment is given in the following table. Units may move between groups
-after the first synthesis, to hold every group at 23 to 27% of the scan
-flops.
+The four scan groups are contiguous regions of the floorplan. The RTL gives
+each unit the group clock of the following table, with slice s on group s mod
+4. The final group of each flop follows the floorplan region in which it is
+placed, and the chains are balanced when they are stitched, so that every
+group holds 23 to 27% of the scan flops.
 
 =====  =====================================================================
-Group  Units
+Group  Units in the RTL
 =====  =====================================================================
-0      Slice 0 (and slice 4), ingress, scheduler registers, fabric interface,
+0      Slices 0 and 4, ingress, scheduler registers, fabric interface,
        configuration bank 0, reset synchronizers
 1      Slice 1, queue manager, configuration bank 1
 2      Slice 2, dispatch ports 0 to 7, configuration bank 2
@@ -601,55 +729,84 @@ before it is read. While the reset is asserted the add and release ports show
 ready low, the dispatch ports show valid and data low, and the AHB-Lite slave
 works, with counter reads completing at once with 0.
 
-When the reset ends, the slices initialize for 512 cycles (section 5.7), and
-the add and release ports show ready ``L_INIT`` cycles after the reset ends.
-The fabric side sees the scheduler domain inactive from the assertion until
-the initialization is done, and then starts a configuration copy.
+The synchronizer releases the domain at the second ``sched_clk`` edge after
+``sched_rst_n`` rises. The release ports are ready from the third edge, the
+slices initialize for 512 cycles (section 5.7), and the add ports are ready
+from edge ``L_INIT``. The scheduler side answers the handshakes of the fabric
+side from the seventh cycle after its release. The fabric side sees the
+scheduler domain inactive within ``L_ACTIVE_FALL`` cycles of the assertion
+and until the initialization is done. It starts a configuration copy when it
+sees the fall, and that copy lands during the initialization. A scheduler
+reset that begins while the status is already inactive, for example during
+the initialization, makes no fall and starts no copy. Unless a copy request is
+open at that time, the scheduler copy then holds the reset values until the
+next mask or weight write.
 
-The minimum length is 4 ``sched_clk`` cycles. The assertion needs no edge,
-since every flop has an asynchronous reset. The release passes a two-flop
-synchronizer, so ``sched_clk`` must run for two edges after the release, and
-four cycles leave margin over that. The handshakes with the fabric domain need
-nothing more, because the inactive status lasts at least the 512 cycles of the
-initialization, which is far longer than its two-stage synchronizer.
+A scheduler reset that is asserted within about one ``fabric_clk`` cycle of
+the end of a counter read can return a mixture of the counter's bits and 0,
+because the held counter value is cleared while the fabric side samples it.
 
 11.2 Fabric reset
 -----------------
 
-``fabric_rst_n`` clears the AHB-Lite slave, the fabric copy of the
-configuration (masks 0, weights 15) and the fabric side of both crossings.
-While it is asserted ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and
+``fabric_rst_n`` clears the AHB-Lite slave, the configuration banks and their
+snapshot (masks 0, weights 15) and the fabric side of both crossings. While
+it is asserted ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and
 ``ahb_hrdata`` is 0, and the scheduler ports work on with the configuration
-that they hold. When the reset ends a configuration copy starts, so the
+that they hold. The synchronizer releases the domain at the second
+``fabric_clk`` edge after ``fabric_rst_n`` rises, and the first address phase
+performed is the one sampled at edge ``L_FABRIC_EXIT``. A configuration copy
+then starts, with its toggle at the sixth edge when no request is open, so the
 scheduler takes the reset values.
 
-The minimum length is 4 ``fabric_clk`` cycles and 4 ``sched_clk`` cycles. The
-request toggle falls with the reset, which the scheduler side can take for a
-new copy request. It then samples the snapshot two synchronizer stages later,
-and a reset held for four scheduler cycles makes sure that the snapshot it
-samples is the stable reset value. A copy that was under way at the assertion
-can still land a mixture of previous and reset bits. Each bit of a mask then
-only turns from 1 to 0 and each bit of a weight from 0 to 1, so a torn copy
-can only widen a mask to every core or raise a weight, and the copy after the
-reset replaces it.
+A request toggle that was high falls with the reset, and the scheduler side
+takes that for a copy request and captures the snapshot, which then holds the
+reset values. A fabric reset asserted on the scheduler's capture edge can leave a
+mixture of previous and reset bits in the scheduler copy, until that second
+capture and the copy after the reset land. In such a mixture a mask holds a
+subset of its previous bits (an empty subset makes every core eligible) and a
+weight is at least its previous value.
 
 11.3 Test reset
 ---------------
 
-``test_rst_n`` clears the divider, the ``test_shift`` synchronizer and
-``shift_sel``, so all four shift clocks are low and the muxes select the
-functional clocks. It changes no port in the functional mode and may stay
-asserted there. Its minimum length is 4 ``test_clk`` cycles, which covers the
-two-flop synchronizer of ``test_shift``. An assertion while shifting stops the
-shift without an extra rising edge, as long as the functional clocks are
-stopped low, and the pattern must then be shifted again.
+``test_rst_n`` clears the divider, the synchronizer of ``test_mode`` and
+``test_shift`` and ``shift_sel``, so all four shift clocks are low and the
+muxes select the functional clocks. It changes no port in the functional mode
+and may stay asserted there. It is not synchronized, so it must be released
+while ``test_shift`` is 0. An assertion while shifting stops the shift
+without an extra rising edge, as long as the functional clocks are stopped
+low, and the pattern must then be shifted again.
 
-11.4 Resets in test mode
-------------------------
+11.4 Minimum lengths
+--------------------
 
-With ``test_mode`` at 1 the reset synchronizers are bypassed, so the tester
-controls the scheduler and fabric resets directly and they are released
-asynchronously. The tester holds every reset high while shifting.
+Every flop of the block has an asynchronous reset, so a reset needs no clock
+edge while it is low, and the logic itself needs only the reset pulse width of
+its flops, about 4.2 ns at the slow corner. The handshakes between the domains
+recover after either reset without help, as described above. The minimum
+lengths of the following table are chosen with margin over that and cover
+every clock whose logic or handshake the reset must clear.
+
+=================  ====================================  ==================================================
+Reset              Minimum length                        Reason
+=================  ====================================  ==================================================
+``sched_rst_n``    4 ``sched_clk`` cycles (31.25 ns)     Clears its own domain. The fabric side needs no
+                                                         cycle, because the inactive status lasts for the
+                                                         whole initialization.
+``fabric_rst_n``   4 ``fabric_clk`` cycles (40 ns),      A copy request in flight at the assertion is
+                   which is more than 4 ``sched_clk``    answered, and the fall of the request with it,
+                   cycles                                within about 3 ``sched_clk`` cycles. A reset of
+                                                         this length lets those answers arrive before the
+                                                         fabric side samples the acknowledge again.
+``test_rst_n``     4 ``test_clk`` cycles (40 ns)         Clears its own domain, with the same margin.
+=================  ====================================  ==================================================
+
+The resets may be asserted and released in any order and together. With
+``test_mode`` at 1 the reset synchronizers are bypassed, so each reset acts
+and ends directly at its pin, and ``L_INIT`` is 2 cycles shorter. The reset
+edges must then not coincide with rising edges of the clock of their domain.
+The tester holds every reset high while shifting.
 
 
 12. Test
@@ -677,27 +834,31 @@ Capture runs at 128 MHz.
 
 The package cannot carry the current of every flop switching on one edge, so
 each group shifts on its own 25 MHz clock, a quarter of the shift period after
-the previous group. The divider runs on ``test_clk``. A two-bit phase counter
-and four flops make the four shift clocks, each straight from its flop. Group
-g rises one ``test_clk`` cycle after group g-1 and stays high for two cycles.
-At 100 MHz that gives 40 ns periods with rising edges 10 ns apart.
+the previous group. The divider runs on ``test_clk``. Four flops make the four
+shift clocks, each straight from its flop. Group g rises one ``test_clk``
+cycle after group g-1 and stays high for two cycles. At 100 MHz that gives
+40 ns periods with rising edges 10 ns apart.
 
-The divider is held with every shift clock low while the synchronized
-``test_shift`` is 0. When ``test_shift`` rises, ``shift_sel`` rises while all
-four shift clocks and both functional clocks are low, and group 0 makes its
-first edge ``L_SHIFT_START`` cycles after the first ``test_clk`` edge that
-sees ``test_shift`` high. A new round starts every four cycles while the
-synchronized ``test_shift`` is still high at the start of the round, so a high
-time of H cycles gives ceiling(H/4) rounds.
+Shifting needs ``test_mode`` and ``test_shift`` both high, each through its
+own two-flop synchronizer. Edges are counted from edge 1, the first
+``test_clk`` edge that samples both high. ``shift_sel`` rises at edge 3, while
+all four shift clocks and both functional clocks are low. Group 0 makes its
+first rising edge at edge 5, that is ``L_SHIFT_START`` cycles after edge 1,
+and groups 1 to 3 at edges 6 to 8. A new round starts every four cycles while
+the synchronized request is still high. With c ``test_clk`` edges that sample
+``test_shift`` high (c at least 2), every group gets floor((c-2)/4) + 1 rising
+edges, so a high time of 4N cycles shifts N bits into every chain.
 
 When ``test_shift`` falls, the round under way finishes, so every group gets
-the same number of edges, and no new round starts. When all four shift clocks
-are low, ``shift_sel`` falls. The tester keeps ``sched_clk`` and ``fabric_clk``
-stopped low while ``test_shift`` changes, and keeps ``scan_en`` high until
-``shift_sel`` has fallen, which is at most ``L_SHIFT_STOP`` cycles after the
-fall of ``test_shift``. Each mux therefore switches between two low inputs.
-Without these rules a shift clock left high by a stopped ``test_clk`` would
-give one group an extra capture or shift edge when its mux switched.
+the same number of edges, and no new round starts. ``shift_sel`` falls one
+``test_clk`` cycle after the last fall of group 3, which is 5 to 8 edges after
+the first edge that samples ``test_shift`` low, and 8 (``L_SHIFT_STOP``) when
+c is 2 more than a multiple of 4. The tester keeps ``sched_clk`` and
+``fabric_clk`` stopped low while ``test_shift`` changes, and keeps ``scan_en``
+high until ``shift_sel`` has fallen. Each mux therefore switches between two
+low inputs. Without these rules a shift clock left high by a stopped
+``test_clk`` would give one group an extra capture or shift edge when its mux
+switched.
 
 
 13. Floorplan
@@ -707,13 +868,14 @@ give one group an extra capture or shift edge when its mux switched.
 ------------
 
 The outline is an L, a bounding rectangle of about 1.3:1 with its northeast
-quarter notched out for the buffer of the packet input unit. Its area follows
-from the cell area, the SRAM area and a starting utilization of 62%, counted
-over the L and not over the bounding box. With the estimated 1.9 mm2 of cells
-and 2.26 mm2 of SRAM the L needs 4.16 / 0.62 = 6.71 mm2, which is 8.95 mm2 of
-bounding box, or 3.41 x 2.62 mm at 1.3:1. The first floorplan rounds this to
-3.45 x 2.65 mm, whose L covers 6.86 mm2. The outline is set again from the
-measured cell area after the first synthesis.
+quarter notched out for the buffer of the packet input unit, so the L covers
+three quarters of the rectangle. Its area is the cell area of the netlist,
+with an allowance for the scan flops, plus the SRAM area, divided by a
+starting utilization of 62%, counted over the L and not over the bounding
+box. The floorplan takes these areas from the synthesized netlist, so the
+outline follows the measured design. The first synthesis at five slices gave
+4.05 mm2 of cells and SRAMs before scan, which is 6.53 mm2 of L before the
+scan allowance.
 
 13.2 SRAMs
 ----------
@@ -725,9 +887,9 @@ following table. The requirements had estimated the two-port macro at about
 ==========================================  =====  ====================  =========  ==========
 Macro                                       Count  Size (um)             Each mm2   Total mm2
 ==========================================  =====  ====================  =========  ==========
-``RM_IHPSG13_1P_512x64_c2_bm_bist``         12     784.48 x 191.34       0.1501     1.801
+``RM_IHPSG13_1P_512x64_c2_bm_bist``         15     784.48 x 191.34       0.1501     2.252
 ``RM_IHPSG13_2P_256x16_c2_bm_bist``         8      419.95 x 136.97       0.0575     0.460
-Total                                       20                                      2.261
+Total                                       23                                      2.712
 ==========================================  =====  ====================  =========  ==========
 
 Every SRAM stands in R0 or MX. Its supply pins are Metal4 stripes across its
@@ -741,10 +903,21 @@ signal layer above them.
 13.3 Regions
 ------------
 
-The following table gives the first assignment of regions.
+The west strip holds the dispatch port registers in core order, the holder
+table and the return-bus multiplexers, with the queue SRAMs in a column beside
+it, each level with the pins of its two cores. The slices, each with its three
+SRAMs, fill the rest of the L, with the ingress near the inner corner of the
+L by the add-work pins and the fabric interface and test control by the south
+pins. The return buses run in a channel free of SRAMs from the slices to the
+west strip. The assignment of the five slices to regions is made in the
+layout, and its region table, with each region's area, SRAM and halo area,
+cell area and local density, is recorded from the layout run.
+
+The following table gives the regions of the first floorplan, which was made
+for four slices, as a record until that table replaces it.
 
 ================================  ===========================================================
-Region                            Contents
+Region                            Contents in the first floorplan (four slices)
 ================================  ===========================================================
 West strip (full height)          Dispatch port registers in core order, holder table,
                                   return-bus multiplexers
@@ -756,23 +929,19 @@ South half                        Slices 0 to 2 in rows of three SRAMs, ingress 
                                   south pins
 ================================  ===========================================================
 
-The north-west quarter holds one slice only. Beside the notch 1,725 um less
-the 150 um west strip leaves 1,575 um, and two 512x64 macros with halo need
-1,609 um, so each row holds one macro. The quarter's 1,325 um of height then
-takes slice 3's three rows of 231 um with room for logic, where six rows
-would need 1,388 um. A south row of three macros with halos needs about
-2,430 um, which fits beside the west strip and the queue column
-(3,450 - 150 - 460 = 2,840 um). The first floorplan reports each region's
-area, SRAM and halo area, cell area and local density. A region above about
-65% moves logic to a neighbor, and if that is not enough the outline turns to
-its tall form (2.65 x 3.45 mm, also 1.3:1), which fits two slices in the
-north-west arm.
+In that floorplan, of 3.45 x 2.65 mm, the north-west quarter held one slice
+only. Beside the notch 1,725 um less the 150 um west strip left 1,575 um, and
+two 512x64 macros with halo need 1,609 um, so each row held one macro. A
+region above about 65% local density moves logic to a neighbor, and if that
+is not enough the outline turns to its tall form, also 1.3:1, with the
+north-west arm wide enough for two slices.
 
-The return buses run in a horizontal channel free of SRAMs just below the
-notch. The west strip's width is set from its track count: four separate
-buses would need about 404 vertical wires past cores 0 to 7, against 312
-Metal4 tracks in a 150 um strip (0.48 um pitch), which is why each bus
-serves two slices.
+The west strip's width is set from its track count. Each return bus carries
+111 wires (valid, core, 96 data bits, context index and parallel bit). A bus
+for each of five slices would bring 555 vertical wires past cores 0 to 7,
+which is why two slices share each bus. The three buses bring 333 wires,
+which need about 160 um of Metal4 at 0.48 um pitch, more than the 312 tracks
+of the 150 um strip of the first floorplan.
 
 13.4 Pins
 ---------
@@ -858,12 +1027,9 @@ Register setup (assumed)               -0.15
 Margin                                 1.43
 =====================================  ==========
 
-Two paths take the read data through a 2:1 multiplexer before its register,
-because the next operation needs it one cycle later: the head of a release
-from CTX into the EVB address register, and the next free index from EVA into
-the EVA address register (section 5.4). With about 0.3 ns for the
-multiplexer they keep about 1.1 ns. Every other read goes straight into its
-register.
+Every read goes straight into its register, with no logic before it. The
+next free index and the head of a release are used from those registers, which
+the two free lists and the EVB access at t+4 allow (sections 5.2 and 5.4).
 
 The same advance covers the SRAM input hold, 0.85 ns on address and 1.05 ns
 on data at the slow corner. A register launched on the normal tree changes an
@@ -873,7 +1039,8 @@ to output, which is well above 0.1 ns. The fast corner is checked in sign-off.
 Without the advance each of about 2,000 SRAM input pins would need up to about
 0.9 ns of hold buffering. The inputs in turn lose 1 ns of
 setup, so they are driven straight from registers with no logic before the
-pins.
+pins, except the memory enable, which passes the one gate that forces it off
+in the shift mode.
 
 15.3 Shift mode
 ---------------
