@@ -219,10 +219,12 @@ module evs_fabric_if (
     // Configuration copy
     // ------------------------------------------------------------------------
     // A copy is wanted after a reset of this domain, after every mask or
-    // weight write and when the scheduler domain leaves the active state,
-    // which is how a scheduler reset is seen here. The fall is taken two
-    // cycles late so that cfg_ack_sync already shows the reset value of
-    // cfg_ack, and the copy is sure to be answered.
+    // weight write, when the scheduler domain leaves the active state and
+    // for as long as it stays inactive. A second scheduler reset during its
+    // initialization shows no new fall, so copies repeat until the domain
+    // is active and the last one lands before any event is taken. The fall
+    // is taken two cycles late so that cfg_ack_sync already shows the reset
+    // value of cfg_ack, and the copy is sure to be answered.
     reg        copy_dirty;
     reg  [2:0] active_history;
     wire       copy_busy;
@@ -251,7 +253,7 @@ module evs_fabric_if (
             bank_snap  <= 1'b0;
             cfg_req    <= 1'b0;
         end else begin
-            copy_dirty <= (copy_want & ~copy_issue) | active_fall;
+            copy_dirty <= (copy_want & ~copy_issue) | active_fall | ~active_history[1];
             bank_snap  <= copy_issue;
             cfg_req    <= cfg_req ^ bank_snap;
         end
