@@ -17,7 +17,7 @@ EQUIV_TOOL  := eqcheck
 RUN_SYNTH    = $(SYNTH_TOOL) tools/synth.tcl
 # layout: run one stage script of flow/ and exit
 RUN_PNR      = $(PNR_TOOL) -exit
-# simulation: compile and run a file list at once
-RUN_SIM      = $(SIM_TOOL) sim
+# simulation: compile and run a file list at once, threads pinned
+RUN_SIM      = $(SIM_TOOL) sim --threads 2
 # equivalence: run a job file
 RUN_EQUIV    = $(EQUIV_TOOL) --config
