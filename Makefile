@@ -23,7 +23,7 @@ PNR_DIR      := $(BUILD)/pnr
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 
 PHONY_STAGES := floorplan pdn pins place clock route
-.PHONY: all synth $(PHONY_STAGES) ci bench early check-floorplan model signoff clean FORCE
+.PHONY: all synth $(PHONY_STAGES) scan-sim check-chains reset-xsim ci bench early check-floorplan model signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -96,10 +96,25 @@ early: $(PNR_DIR)/4_place.odb
 check-floorplan: $(PNR_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py $(PNR_DIR)/4_place.def
 
+$(PNR_DIR)/%.v: $(PNR_DIR)/%.odb
+	STAGE=$* $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/netlist.tcl > $(PNR_DIR)/$*_netlist.log 2>&1 || (tail -20 $(PNR_DIR)/$*_netlist.log; exit 1)
+
+# Scan shift through every chain of the stitched, placed netlist
+scan-sim: $(PNR_DIR)/4_place.v
+	SIM="$(RUN_SIM)" tclsh scripts/scan_shift_sim.tcl $< -work $(BUILD)/scan_sim
+
+# Chain lengths, group shares and chain ends of the placed design
+check-chains: $(PNR_DIR)/4_place.odb
+	STAGE=4_place $(PNR_ENV) $(RUN_PNR) scripts/check_chains_stage.tcl
+
+# Four-state reset simulation of the RTL
+reset-xsim:
+	SIM="$(RUN_SIM)" tclsh scripts/reset_xsim.tcl -work $(BUILD)/reset_xsim
+
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))
 
-ci: bench place early check-floorplan
+ci: bench place early check-floorplan check-chains scan-sim reset-xsim
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff
