@@ -67,7 +67,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=same_flow",
+      "+test=groups",
+      "+test=weight0",
+      "+test=ahb",
+      "+test=resets",
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=full"
     ]
   },
   "spec": "doc/specification.rst",
