@@ -148,6 +148,10 @@ module evs_slice #(
     reg         a_noc;
     reg  [31:0] a_tag;
     reg  [63:0] a_word;
+    reg         a_add;
+    reg         a_dispatch;
+    reg         a_release;
+    reg         a_retry;
 
     // context stage (B), loaded two edges after issue
     reg         b_valid;
@@ -158,10 +162,15 @@ module evs_slice #(
     reg  [3:0]  b_group;
     reg         b_parallel;
     reg         b_aged;
-    reg  [3:0]  b_sel_d;
-    reg  [3:0]  b_sel_f;
-    reg  [3:0]  b_sel_w;
     reg  [3:0]  b_sel_q;
+    reg         b_release;
+    reg         b_fwd_hv;
+    reg  [9:0]  b_fwd_cnt;
+    reg         b_fwd_empty;
+    reg  [8:0]  b_fwd_tail;
+    reg  [8:0]  b_fwd_head;
+    reg  [3:0]  b_pick_group;
+    reg         b_pick_from_q;
 
     // decision stage (D), loaded three edges after issue
     reg         d_valid;
@@ -211,8 +220,7 @@ module evs_slice #(
     reg  [8:0]  f_head;
     reg  [3:0]  f_hgrp;
     reg  [63:0] f_word;
-    reg  [9:0]  f_wait_up;
-    reg  [9:0]  f_wait_down;
+    reg  [9:0]  f_waiting;
 
     // context write stage (W), loaded seven edges after issue
     reg  [8:0]  w_index;
@@ -255,12 +263,10 @@ module evs_slice #(
     reg  [9:0]  free_count_0;
     reg  [9:0]  free_count_1;
     reg  [9:0]  free_total;
-    reg         free_nz_0;
-    reg         free_nz_1;
-    reg         free_longer_1;
-    reg         free_shorter_1;
-    reg         free_gt32;
-    reg         free_gt33;
+    reg         pop_list;
+    reg         push_list;
+    reg         pkt_room;
+    reg         noc_room;
     reg         refill_1_valid;
     reg         refill_1_list;
     reg         refill_2_valid;
@@ -286,58 +292,101 @@ module evs_slice #(
     wire        pick_found;
     wire [3:0]  pick_core;
 
-    genvar g;
-    generate
-        for (g = 0; g < 16; g = g + 1) begin : gen_wait_flag
-            assign wait_nz[g]  = |wait_count[g];
-            assign wait_gt1[g] = |wait_count[g][9:1];
-        end
-    endgenerate
-
     // ------------------------------------------------------------------------
     // Round-robin helpers
     // ------------------------------------------------------------------------
-    // Lowest request of {request, request above the pointer}, folded back to
-    // one hot. The prefix OR is a tree of five levels.
-    function [15:0] first_above;
+    // lowest set bit, by a prefix OR of four levels
+    function [15:0] lowest_one;
         input [15:0] request;
-        input [15:0] above;
-        reg   [31:0] twice;
-        reg   [31:0] seen;
-        reg   [31:0] lowest;
+        reg   [15:0] seen;
         integer      i;
         integer      span;
         begin
-            twice = {request, request & above};
-            seen  = twice;
-            for (span = 1; span < 32; span = span * 2) begin
-                for (i = 31; i >= span; i = i - 1) begin
+            seen = request;
+            for (span = 1; span < 16; span = span * 2) begin
+                for (i = 15; i >= span; i = i - 1) begin
                     seen[i] = seen[i] | seen[i-span];
                 end
             end
-            lowest      = twice & ~{seen[30:0], 1'b0};
-            first_above = lowest[31:16] | lowest[15:0];
+            lowest_one = request & ~{seen[14:0], 1'b0};
         end
     endfunction
 
-    function [3:0] first_above4;
-        input [3:0] request;
-        input [3:0] above;
-        reg   [7:0] twice;
-        reg   [7:0] seen;
-        reg   [7:0] lowest;
-        integer     i;
-        integer     span;
+    // Lowest request above the pointer, else the lowest request. Both are
+    // found side by side.
+    function [15:0] first_above;
+        input [15:0] request;
+        input [15:0] above;
         begin
-            twice = {request, request & above};
-            seen  = twice;
-            for (span = 1; span < 8; span = span * 2) begin
-                for (i = 7; i >= span; i = i - 1) begin
+            if (|(request & above)) begin
+                first_above = lowest_one(request & above);
+            end else begin
+                first_above = lowest_one(request);
+            end
+        end
+    endfunction
+
+    // Word of the request that first_above picks, by a tree of 2:1 muxes,
+    // which gives the select in five levels without the one-hot vector.
+    function [13:0] first_word;
+        input [15:0]  request;
+        input [15:0]  above;
+        input [223:0] words;
+        reg   [31:0]  valid;
+        reg   [447:0] data;
+        integer       i;
+        integer       span;
+        begin
+            valid = {request, request & above};
+            data  = {words, words};
+            for (span = 1; span < 32; span = span * 2) begin
+                for (i = 0; i < 32; i = i + 2 * span) begin
+                    if (!valid[i]) begin
+                        data[14*i +: 14] = data[14*(i+span) +: 14];
+                    end
+                    valid[i] = valid[i] | valid[i+span];
+                end
+            end
+            first_word = data[13:0];
+        end
+    endfunction
+
+    // Class order after an op of class last: bit 4*i+j is set when class j
+    // goes before class i.
+    function [15:0] class_order;
+        input [1:0] last;
+        reg   [1:0] rank_i;
+        reg   [1:0] rank_j;
+        integer     i;
+        integer     j;
+        begin
+            class_order = 16'd0;
+            for (i = 0; i < 4; i = i + 1) begin
+                for (j = 0; j < 4; j = j + 1) begin
+                    rank_i = i[1:0] - last - 2'd1;
+                    rank_j = j[1:0] - last - 2'd1;
+                    if (rank_j < rank_i) begin
+                        class_order[4*i+j] = 1'b1;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    // pointer just above a one-hot pick
+    function [15:0] above_one;
+        input [15:0] onehot;
+        reg   [15:0] seen;
+        integer      i;
+        integer      span;
+        begin
+            seen = onehot;
+            for (span = 1; span < 16; span = span * 2) begin
+                for (i = 15; i >= span; i = i - 1) begin
                     seen[i] = seen[i] | seen[i-span];
                 end
             end
-            lowest       = twice & ~{seen[6:0], 1'b0};
-            first_above4 = lowest[7:4] | lowest[3:0];
+            above_one = {seen[14:0], 1'b0};
         end
     endfunction
 
@@ -367,99 +416,122 @@ module evs_slice #(
     endfunction
 
     // ------------------------------------------------------------------------
-    // Issue arbitration (cycle before the issue edge)
+    // Issue preparation (cycle after the issue edge)
     // ------------------------------------------------------------------------
-    // Classes and the requesters within each class take turns. The choice
-    // within a class runs beside the class choice, which only steers the
-    // final select.
-    reg  [3:0]  class_above;
+    // Retry and add eligibility, the retry choice and the class order are
+    // registered at the edge before the slot cycle. Of what they read, only
+    // the guard, arming and busy flags of the waiting lists can change at
+    // that edge, and their next values are used. The room vectors are taken
+    // one cycle early, which a retry can afford, and a retry that then finds
+    // no room waits as before. A list only shrinks at a slot edge, so a retry
+    // never goes to a list that is empty.
+    localparam [1:0] CLASS_DISPATCH = 2'd0;
+    localparam [1:0] CLASS_RELEASE  = 2'd1;
+    localparam [1:0] CLASS_RETRY    = 2'd2;
+    localparam [1:0] CLASS_ADD      = 2'd3;
+
+    reg  [15:0] class_ahead;
     reg  [15:0] dsp_above;
     reg  [15:0] rel_above;
     reg  [15:0] retry_above;
     reg         add_noc_first;
+    reg         issue_enable;
+    reg         retry_any;
+    reg  [8:0]  retry_head;
+    reg  [3:0]  retry_index;
+    reg         retry_aged;
 
+    wire        sent;
+    wire        retry_sent;
     wire        stage_b_pop;
-    wire        lists_ok;
-    wire        pkt_ok;
-    wire        noc_ok;
-    wire [15:0] retry_req;
-    wire [3:0]  class_req;
-    wire [3:0]  class_pick;
-    wire        issue;
-    wire        take_dsp;
-    wire        take_rel;
-    wire        take_retry;
-    wire        take_add;
-    wire        take_noc;
-    wire [15:0] dsp_pick;
-    wire [15:0] rel_pick;
-    wire [15:0] retry_pick;
-    wire [3:0]  dsp_index;
-    wire [3:0]  rel_index;
-    wire [3:0]  retry_index;
-    wire [110:0] add_data;
-    wire [1:0]  add_type;
-    wire [8:0]  dsp_sel_event;
-    wire [8:0]  rel_sel_ctx;
-    wire [8:0]  retry_head;
-    wire        retry_aged;
-    wire [143:0] wait_heads;
+    wire [15:0] group_above;
+    wire [15:0] sent_group;
+    wire [15:0] next_retry_above;
+    wire [15:0] next_aged;
+    wire [15:0] next_armed;
+    wire [15:0] next_busy;
+    wire [15:0] retry_ready;
+    wire [223:0] retry_words;
+    wire [13:0] retry_first;
+    wire        count_nz_0;
+    wire        count_nz_1;
+    wire        pend_0;
+    wire        pend_1;
+    wire        next_avail_0;
+    wire        next_avail_1;
+    wire        next_lists_ok;
 
-    // The add of the op in stage B pops a free list at the next edge, so the
-    // counts seen here are one pop too high in that case.
-    assign stage_b_pop = a_valid & (a_op == OP_ADD);
-    assign lists_ok    = (free_nz_0 & free_nz_1) | (~stage_b_pop & (free_nz_0 | free_nz_1));
-    assign pkt_ok      = pkt_valid & lists_ok & (stage_b_pop ? free_gt33 : free_gt32);
-    assign noc_ok      = noc_valid & lists_ok;
+    assign sent        = ~slot & a_valid;
+    assign retry_sent  = ~slot & a_retry;
+    assign stage_b_pop = a_add;
+    assign group_above = ({16{1'b1}} << a_group) << 1;
+    assign sent_group  = a_retry ? (16'd1 << a_group) : 16'd0;
 
-    assign retry_req = wait_nz & wait_armed & ~wait_busy &
-                       ((wait_aged & room_any) | (~wait_aged & room_limit));
-
-    assign class_req  = {pkt_ok | noc_ok, |retry_req, |rel_req, |dsp_req};
-    assign class_pick = first_above4(class_req, class_above);
-
-    assign issue      = slot & init_done & (|class_req);
-    assign take_dsp   = issue & class_pick[0];
-    assign take_rel   = issue & class_pick[1];
-    assign take_retry = issue & class_pick[2];
-    assign take_add   = issue & class_pick[3];
-    assign take_noc   = noc_ok & (add_noc_first | ~pkt_ok);
-
-    assign dsp_pick    = first_above(dsp_req, dsp_above);
-    assign rel_pick    = first_above(rel_req, rel_above);
-    assign retry_pick  = first_above(retry_req, retry_above);
-    assign dsp_index   = encode(dsp_pick);
-    assign rel_index   = encode(rel_pick);
-    assign retry_index = encode(retry_pick);
-
-    genvar h;
+    genvar g;
     generate
-        for (h = 0; h < 16; h = h + 1) begin : gen_wait_heads
-            assign wait_heads[9*h +: 9] = wait_head[h];
+        for (g = 0; g < 16; g = g + 1) begin : gen_wait_next
+            assign wait_nz[g]    = |wait_count[g];
+            assign wait_gt1[g]   = |wait_count[g][9:1];
+            assign next_aged[g]  = wait_aged[g] | (depth_fall & (wait_age[g] == 4'd15));
+            assign retry_words[14*g +: 14] = {next_aged[g], g[3:0], wait_head[g]};
         end
     endgenerate
 
-    assign add_data      = take_noc ? noc_data : pkt_data;
-    assign add_type      = add_data[ADD_TYPE +: 2];
-    assign dsp_sel_event = select9(dsp_pick, dsp_event);
-    assign rel_sel_ctx   = select9(rel_pick, rel_ctx);
-    assign retry_head    = select9(retry_pick, wait_heads);
-    assign retry_aged    = |(retry_pick & wait_aged);
+    // Retry eligibility as the slot cycle will see it. The registers load
+    // only in the cycle after the issue, so the retry in stage A is the one
+    // just sent.
+    assign next_armed       = wait_armed | {16{depth_fall | cfg_landed}};
+    assign next_busy        = wait_busy | sent_group;
+    assign next_retry_above = a_retry ? group_above : retry_above;
+    assign retry_ready      = wait_nz & next_armed & ~next_busy &
+                              ((next_aged & room_any) | (~next_aged & room_limit));
+    assign retry_first      = first_word(retry_ready, next_retry_above, retry_words);
 
-    // The pointers move in the cycle after the issue, from the A registers,
-    // which keeps them off the request paths. The next choice is a cycle
-    // later still.
-    wire        sent;
-    wire [15:0] core_above;
-    wire [15:0] group_above;
-
-    assign sent        = ~slot & a_valid;
-    assign core_above  = ({16{1'b1}} << a_core) << 1;
-    assign group_above = ({16{1'b1}} << a_group) << 1;
+    // The add of the op in stage A pops a free list at the next slot edge,
+    // so the counts seen here are one pop too high in that case.
+    assign count_nz_0    = (free_count_0 != 10'd0);
+    assign count_nz_1    = (free_count_1 != 10'd0);
+    assign pend_0        = refill_1_valid & ~refill_1_list;
+    assign pend_1        = refill_1_valid &  refill_1_list;
+    assign next_avail_0  = count_nz_0 & ~pend_0;
+    assign next_avail_1  = count_nz_1 & ~pend_1;
+    assign next_lists_ok = (count_nz_0 & count_nz_1) | (~stage_b_pop & (count_nz_0 | count_nz_1));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            class_above   <= 4'd0;
+            issue_enable <= 1'b0;
+        end else begin
+            issue_enable <= ~slot & ~init_busy;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            retry_any   <= 1'b0;
+            retry_head  <= 9'd0;
+            retry_index <= 4'd0;
+            retry_aged  <= 1'b0;
+            pkt_room    <= 1'b0;
+            noc_room    <= 1'b0;
+            pop_list    <= 1'b0;
+            push_list   <= 1'b0;
+        end else if (!slot) begin
+            retry_any   <= |retry_ready;
+            retry_aged  <= retry_first[13];
+            retry_index <= retry_first[12:9];
+            retry_head  <= retry_first[8:0];
+            pkt_room    <= next_lists_ok & (free_total > (stage_b_pop ? 10'd33 : 10'd32));
+            noc_room    <= next_lists_ok;
+            pop_list    <= (next_avail_0 & next_avail_1) ? (free_count_1 > free_count_0) : next_avail_1;
+            push_list   <= (pend_0 | pend_1) ? pend_0 : (free_count_1 < free_count_0);
+        end
+    end
+
+    // The pointers move at the edge before the slot cycle, from the A
+    // registers and take pulses of the op just issued.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            class_ahead   <= class_order(CLASS_ADD);
             dsp_above     <= 16'd0;
             rel_above     <= 16'd0;
             retry_above   <= 16'd0;
@@ -467,24 +539,94 @@ module evs_slice #(
         end else if (sent) begin
             case (a_op)
                 OP_DISPATCH: begin
-                    class_above <= 4'b1110;
-                    dsp_above   <= core_above;
+                    class_ahead <= class_order(CLASS_DISPATCH);
+                    dsp_above   <= above_one(dsp_take);
                 end
                 OP_RELEASE: begin
-                    class_above <= 4'b1100;
-                    rel_above   <= core_above;
+                    class_ahead <= class_order(CLASS_RELEASE);
+                    rel_above   <= above_one(rel_take);
                 end
                 OP_RETRY: begin
-                    class_above <= 4'b1000;
+                    class_ahead <= class_order(CLASS_RETRY);
                     retry_above <= group_above;
                 end
                 default: begin
-                    class_above   <= 4'b0000;
+                    class_ahead   <= class_order(CLASS_ADD);
                     add_noc_first <= ~a_noc;
                 end
             endcase
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Issue arbitration (slot cycle)
+    // ------------------------------------------------------------------------
+    // Classes and the requesters within each class take turns. The choice
+    // within a class runs beside the class choice. Each op register field is
+    // shared by two classes at most, and its select is the order of those
+    // two, so the full class choice drives only the op code and the takes.
+    wire        pkt_ok;
+    wire        noc_ok;
+    wire        add_any;
+    wire        rel_any;
+    wire        dsp_any;
+    wire [3:0]  class_req;
+    wire [3:0]  class_take;
+    wire        issue;
+    wire        take_dsp;
+    wire        take_rel;
+    wire        take_retry;
+    wire        take_add;
+    wire        take_noc;
+    wire        rel_over_add;
+    wire        retry_over_add;
+    wire [15:0] dsp_pick;
+    wire [15:0] rel_pick;
+    wire [223:0] rel_words;
+    // only the context index of a release word is used
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [13:0] rel_first;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [110:0] add_data;
+    wire [1:0]  add_type;
+    wire [8:0]  rel_sel_ctx;
+
+    assign pkt_ok    = pkt_valid & pkt_room;
+    assign noc_ok    = noc_valid & noc_room;
+    assign add_any   = pkt_ok | noc_ok;
+    assign rel_any   = |rel_req;
+    assign dsp_any   = |dsp_req;
+    assign class_req = {add_any, retry_any, rel_any, dsp_any};
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : gen_class_take
+            assign class_take[c] = issue_enable & class_req[c] & ~|(class_req & class_ahead[4*c +: 4]);
+        end
+    endgenerate
+
+    assign issue      = |class_take;
+    assign take_dsp   = class_take[CLASS_DISPATCH];
+    assign take_rel   = class_take[CLASS_RELEASE];
+    assign take_retry = class_take[CLASS_RETRY];
+    assign take_add   = class_take[CLASS_ADD];
+    assign take_noc   = noc_ok & (add_noc_first | ~pkt_ok);
+
+    assign rel_over_add   = rel_any   & (~add_any | class_ahead[4*CLASS_ADD + CLASS_RELEASE]);
+    assign retry_over_add = retry_any & (~add_any | class_ahead[4*CLASS_ADD + CLASS_RETRY]);
+
+    generate
+        for (c = 0; c < 16; c = c + 1) begin : gen_request_words
+            assign rel_words[14*c +: 14] = {5'd0, rel_ctx[9*c +: 9]};
+        end
+    endgenerate
+
+    assign dsp_pick      = first_above(dsp_req, dsp_above);
+    assign rel_pick      = first_above(rel_req, rel_above);
+    assign rel_first     = first_word(rel_req, rel_above, rel_words);
+    assign rel_sel_ctx   = rel_first[8:0];
+    assign add_data      = take_noc ? noc_data : pkt_data;
+    assign add_type      = add_data[ADD_TYPE +: 2];
 
     // one-cycle take pulses and op count
     always @(posedge clk or negedge rst_n) begin
@@ -506,46 +648,52 @@ module evs_slice #(
     // ------------------------------------------------------------------------
     // Stage A registers
     // ------------------------------------------------------------------------
+    // Fields that the issued op does not use are loaded anyway, from the
+    // other class of their select.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            a_valid <= 1'b0;
-            a_op    <= OP_ADD;
-            a_core  <= 4'd0;
-            a_ctx   <= 9'd0;
-            a_event <= 9'd0;
-            a_group <= 4'd0;
-            a_type  <= 2'd0;
-            a_aged  <= 1'b0;
-            a_noc   <= 1'b0;
-            a_tag   <= 32'd0;
-            a_word  <= 64'd0;
+            a_valid    <= 1'b0;
+            a_op       <= OP_ADD;
+            a_ctx      <= 9'd0;
+            a_group    <= 4'd0;
+            a_type     <= 2'd0;
+            a_aged     <= 1'b0;
+            a_noc      <= 1'b0;
+            a_tag      <= 32'd0;
+            a_word     <= 64'd0;
+            a_add      <= 1'b0;
+            a_dispatch <= 1'b0;
+            a_release  <= 1'b0;
+            a_retry    <= 1'b0;
         end else if (slot) begin
-            a_valid <= issue;
-            if (take_dsp) begin
-                a_op    <= OP_DISPATCH;
-                a_core  <= dsp_index;
-                a_event <= dsp_sel_event;
-            end
-            if (take_rel) begin
-                a_op   <= OP_RELEASE;
-                a_core <= rel_index;
-                a_ctx  <= rel_sel_ctx;
-            end
-            if (take_retry) begin
-                a_op    <= OP_RETRY;
-                a_event <= retry_head;
-                a_group <= retry_index;
-                a_aged  <= retry_aged;
-            end
-            if (take_add) begin
-                a_op    <= OP_ADD;
-                a_noc   <= take_noc;
-                a_ctx   <= add_data[ADD_CTX +: 9];
-                a_group <= add_data[ADD_GROUP +: 4];
-                a_type  <= add_type;
-                a_tag   <= add_data[ADD_TAG +: 32];
-                a_word  <= add_data[63:0];
-            end
+            a_valid    <= issue;
+            a_op       <= {take_dsp | take_retry, take_rel | take_retry};
+            a_ctx      <= rel_over_add ? rel_sel_ctx : add_data[ADD_CTX +: 9];
+            a_group    <= retry_over_add ? retry_index : add_data[ADD_GROUP +: 4];
+            a_type     <= add_type;
+            a_aged     <= retry_aged;
+            a_noc      <= take_noc;
+            a_tag      <= add_data[ADD_TAG +: 32];
+            a_word     <= add_data[63:0];
+            a_add      <= take_add;
+            a_dispatch <= take_dsp;
+            a_release  <= take_rel;
+            a_retry    <= take_retry;
+        end
+    end
+
+    // The core and event of a dispatch, release or retry are loaded one edge
+    // later, from the take pulses and the request that its source still
+    // shows in the take cycle, or from the retry head, which is also still
+    // unchanged. That keeps the request select out of the slot cycle. Stage B
+    // reads them in the next slot cycle.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_core  <= 4'd0;
+            a_event <= 9'd0;
+        end else if (!slot) begin
+            a_core  <= encode(dsp_take | rel_take);
+            a_event <= select9(dsp_take, dsp_event) | ({9{a_retry}} & retry_head);
         end
     end
 
@@ -553,14 +701,22 @@ module evs_slice #(
     // Forwarding matches (cycle t+1)
     // ------------------------------------------------------------------------
     // A context read at t+1 misses the writes of the three older ops, which
-    // sit in the D, F and W registers during this cycle. Field order in the
-    // select vectors is {head, tail, cnt, hv}.
+    // sit in the D, F and W registers during this cycle and the next. Their
+    // selected fields are merged here, so stage C only chooses between them
+    // and the SRAM read. Field order in the select vectors is
+    // {head, tail, cnt, hv}.
     wire       match_d;
     wire       match_f;
     wire       match_w;
     wire [3:0] sel_d;
     wire [3:0] sel_f;
     wire [3:0] sel_w;
+    wire [3:0] sel_q;
+    wire       fwd_hv;
+    wire [9:0] fwd_cnt;
+    wire [8:0] fwd_tail;
+    wire [8:0] fwd_head;
+    wire [3:0] fwd_hgrp;
 
     assign match_d = d_valid & d_ctx_write & (d_ctx == a_ctx);
     assign match_f = f_valid & f_ctx_write & (f_ctx == a_ctx);
@@ -568,31 +724,37 @@ module evs_slice #(
     assign sel_d   = {4{match_d}} & d_mask;
     assign sel_f   = {4{match_f}} & f_mask & ~sel_d;
     assign sel_w   = {4{match_w}} & w_mask & ~sel_d & ~sel_f;
+    assign sel_q   = ~(sel_d | sel_f | sel_w);
+
+    assign fwd_hv   = (sel_d[0] & d_hv) |
+                      (sel_f[0] & f_hv) |
+                      (sel_w[0] & ctx_din[CTX_HV]);
+    assign fwd_cnt  = ({10{sel_d[1]}} & d_cnt) |
+                      ({10{sel_f[1]}} & f_cnt) |
+                      ({10{sel_w[1]}} & ctx_din[CTX_CNT +: 10]);
+    assign fwd_tail = ({9{sel_d[2]}} & d_tail) |
+                      ({9{sel_f[2]}} & f_tail) |
+                      ({9{sel_w[2]}} & ctx_din[CTX_TAIL +: 9]);
+    assign fwd_head = ({9{sel_d[3]}} & d_head) |
+                      ({9{sel_f[3]}} & f_head) |
+                      ({9{sel_w[3]}} & ctx_din[CTX_HEAD +: 9]);
+    assign fwd_hgrp = ({4{sel_d[3]}} & d_hgrp) |
+                      ({4{sel_f[3]}} & f_hgrp) |
+                      ({4{sel_w[3]}} & ctx_din[CTX_HGRP +: 4]);
 
     // ------------------------------------------------------------------------
     // Stage B: free lists (cycle t+1)
     // ------------------------------------------------------------------------
     // Two free lists alternate, because a pop learns the next head from its
     // own EVA read three edges later and back-to-back adds must not wait.
-    wire        pend_0;
-    wire        pend_1;
-    wire        avail_0;
-    wire        avail_1;
+    // The list choice is registered in the cycle before.
     wire        is_alloc;
     wire        is_free;
-    wire        pop_list;
-    wire        push_list;
     wire [8:0]  alloc_index;
     wire [8:0]  push_link;
 
-    assign pend_0      = refill_1_valid & ~refill_1_list;
-    assign pend_1      = refill_1_valid &  refill_1_list;
-    assign avail_0     = free_nz_0 & ~pend_0;
-    assign avail_1     = free_nz_1 & ~pend_1;
-    assign is_alloc    = a_valid & (a_op == OP_ADD);
-    assign is_free     = a_valid & (a_op == OP_DISPATCH);
-    assign pop_list    = (avail_0 & avail_1) ? free_longer_1 : avail_1;
-    assign push_list   = (pend_0 | pend_1) ? pend_0 : free_shorter_1;
+    assign is_alloc    = a_add;
+    assign is_free     = a_dispatch;
     assign alloc_index = pop_list ? free_head_1 : free_head_0;
     assign push_link   = push_list ? free_head_1 : free_head_0;
 
@@ -640,53 +802,43 @@ module evs_slice #(
         end
     end
 
-    // Count flags, loaded between the slot edges at which the counts change,
-    // so the next arbitration and stage B read them from registers.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            free_nz_0      <= 1'b1;
-            free_nz_1      <= 1'b1;
-            free_longer_1  <= 1'b0;
-            free_shorter_1 <= 1'b0;
-            free_gt32      <= 1'b1;
-            free_gt33      <= 1'b1;
-        end else if (!slot) begin
-            free_nz_0      <= (free_count_0 != 10'd0);
-            free_nz_1      <= (free_count_1 != 10'd0);
-            free_longer_1  <= (free_count_1 > free_count_0);
-            free_shorter_1 <= (free_count_1 < free_count_0);
-            free_gt32      <= (free_total > 10'd32);
-            free_gt33      <= (free_total > 10'd33);
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            b_valid    <= 1'b0;
-            b_op       <= OP_ADD;
-            b_core     <= 4'd0;
-            b_ctx      <= 9'd0;
-            b_event    <= 9'd0;
-            b_group    <= 4'd0;
-            b_parallel <= 1'b0;
-            b_aged     <= 1'b0;
-            b_sel_d    <= 4'd0;
-            b_sel_f    <= 4'd0;
-            b_sel_w    <= 4'd0;
-            b_sel_q    <= 4'd0;
+            b_valid        <= 1'b0;
+            b_op           <= OP_ADD;
+            b_core         <= 4'd0;
+            b_ctx          <= 9'd0;
+            b_event        <= 9'd0;
+            b_group        <= 4'd0;
+            b_parallel     <= 1'b0;
+            b_aged         <= 1'b0;
+            b_sel_q        <= 4'd0;
+            b_release      <= 1'b0;
+            b_fwd_hv       <= 1'b0;
+            b_fwd_cnt      <= 10'd0;
+            b_fwd_empty    <= 1'b0;
+            b_fwd_tail     <= 9'd0;
+            b_fwd_head     <= 9'd0;
+            b_pick_group   <= 4'd0;
+            b_pick_from_q  <= 1'b0;
         end else if (slot) begin
-            b_valid    <= a_valid;
-            b_op       <= a_op;
-            b_core     <= a_core;
-            b_ctx      <= a_ctx;
-            b_event    <= is_alloc ? alloc_index : a_event;
-            b_group    <= a_group;
-            b_parallel <= (a_type == 2'd1);
-            b_aged     <= a_aged;
-            b_sel_d    <= sel_d;
-            b_sel_f    <= sel_f;
-            b_sel_w    <= sel_w;
-            b_sel_q    <= ~(sel_d | sel_f | sel_w);
+            b_valid        <= a_valid;
+            b_op           <= a_op;
+            b_core         <= a_core;
+            b_ctx          <= a_ctx;
+            b_event        <= is_alloc ? alloc_index : a_event;
+            b_group        <= a_group;
+            b_parallel     <= (a_type == 2'd1);
+            b_aged         <= a_aged;
+            b_sel_q        <= sel_q;
+            b_release      <= a_release;
+            b_fwd_hv       <= fwd_hv;
+            b_fwd_cnt      <= fwd_cnt;
+            b_fwd_empty    <= (fwd_cnt == 10'd0);
+            b_fwd_tail     <= fwd_tail;
+            b_fwd_head     <= fwd_head;
+            b_pick_group   <= a_release ? fwd_hgrp : a_group;
+            b_pick_from_q  <= a_release & sel_q[3];
         end
     end
 
@@ -700,28 +852,13 @@ module evs_slice #(
     wire [9:0]  m_cnt;
     wire [8:0]  m_tail;
     wire [8:0]  m_head;
-    wire [3:0]  m_hgrp;
+    wire        q_empty;
 
-    assign m_hv   = (b_sel_d[0] & d_hv) |
-                    (b_sel_f[0] & f_hv) |
-                    (b_sel_w[0] & ctx_din[CTX_HV]) |
-                    (b_sel_q[0] & ctx_q[CTX_HV]);
-    assign m_cnt  = ({10{b_sel_d[1]}} & d_cnt) |
-                    ({10{b_sel_f[1]}} & f_cnt) |
-                    ({10{b_sel_w[1]}} & ctx_din[CTX_CNT +: 10]) |
-                    ({10{b_sel_q[1]}} & ctx_q[CTX_CNT +: 10]);
-    assign m_tail = ({9{b_sel_d[2]}} & d_tail) |
-                    ({9{b_sel_f[2]}} & f_tail) |
-                    ({9{b_sel_w[2]}} & ctx_din[CTX_TAIL +: 9]) |
-                    ({9{b_sel_q[2]}} & ctx_q[CTX_TAIL +: 9]);
-    assign m_head = ({9{b_sel_d[3]}} & d_head) |
-                    ({9{b_sel_f[3]}} & f_head) |
-                    ({9{b_sel_w[3]}} & ctx_din[CTX_HEAD +: 9]) |
-                    ({9{b_sel_q[3]}} & ctx_q[CTX_HEAD +: 9]);
-    assign m_hgrp = ({4{b_sel_d[3]}} & d_hgrp) |
-                    ({4{b_sel_f[3]}} & f_hgrp) |
-                    ({4{b_sel_w[3]}} & ctx_din[CTX_HGRP +: 4]) |
-                    ({4{b_sel_q[3]}} & ctx_q[CTX_HGRP +: 4]);
+    assign m_hv    = b_sel_q[0] ? ctx_q[CTX_HV]        : b_fwd_hv;
+    assign m_cnt   = b_sel_q[1] ? ctx_q[CTX_CNT +: 10] : b_fwd_cnt;
+    assign m_tail  = b_sel_q[2] ? ctx_q[CTX_TAIL +: 9] : b_fwd_tail;
+    assign m_head  = b_sel_q[3] ? ctx_q[CTX_HEAD +: 9] : b_fwd_head;
+    assign q_empty = (ctx_q[CTX_CNT +: 10] == 10'd0);
 
     wire c_add;
     wire c_atomic;
@@ -737,9 +874,9 @@ module evs_slice #(
 
     assign c_add     = b_valid & (b_op == OP_ADD);
     assign c_atomic  = c_add & ~b_parallel;
-    assign c_release = b_valid & (b_op == OP_RELEASE);
+    assign c_release = b_valid & b_release;
     assign c_retry   = b_valid & (b_op == OP_RETRY);
-    assign c_empty   = (m_cnt == 10'd0);
+    assign c_empty   = b_sel_q[1] ? q_empty : b_fwd_empty;
     assign c_held    = m_hv | ~c_empty;
     assign c_append  = c_atomic & c_held;
     assign c_take    = c_atomic & ~c_held;
@@ -748,7 +885,7 @@ module evs_slice #(
     assign c_need    = c_take | (c_add & b_parallel) | c_pop | c_retry;
 
     assign pick_start  = ~slot & c_need;
-    assign pick_group  = (b_op == OP_RELEASE) ? m_hgrp : b_group;
+    assign pick_group  = b_pick_from_q ? ctx_q[CTX_HGRP +: 4] : b_pick_group;
     assign pick_ignore = c_retry & b_aged;
 
     always @(posedge clk or negedge rst_n) begin
@@ -787,7 +924,7 @@ module evs_slice #(
             d_ctx_write <= c_atomic | c_release;
             d_mask      <= {c_pop | (c_append & c_empty), c_append, c_append | c_pop, c_take | c_free};
             d_hv        <= c_take;
-            d_cnt       <= (b_op == OP_RELEASE) ? m_cnt - 10'd1 : m_cnt + 10'd1;
+            d_cnt       <= b_release ? m_cnt - 10'd1 : m_cnt + 10'd1;
             d_tail      <= b_event;
             d_head      <= b_event;
             d_hgrp      <= b_group;
@@ -863,8 +1000,7 @@ module evs_slice #(
             f_head      <= 9'd0;
             f_hgrp      <= 4'd0;
             f_word      <= 64'd0;
-            f_wait_up   <= 10'd0;
-            f_wait_down <= 10'd0;
+            f_waiting   <= 10'd0;
         end else if (!slot) begin
             f_valid     <= d_valid;
             f_op        <= d_op;
@@ -886,8 +1022,7 @@ module evs_slice #(
             f_tail      <= d_tail;
             f_head      <= d_head;
             f_hgrp      <= d_hgrp;
-            f_wait_up   <= wait_count[d_group] + 10'd1;
-            f_wait_down <= wait_count[d_group] - 10'd1;
+            f_waiting   <= wait_count[d_group];
             if (d_valid && d_op == OP_DISPATCH) begin
                 f_word <= eva_q;
             end
@@ -902,12 +1037,10 @@ module evs_slice #(
     wire commit_wait;
     wire commit_pop;
     wire retry_done;
-    wire retry_sent;
 
     assign commit_wait = slot & f_wait_now;
     assign commit_pop  = slot & f_pop_now;
     assign retry_done  = slot & f_valid & (f_op == OP_RETRY);
-    assign retry_sent  = ~slot & a_valid & (a_op == OP_RETRY);
 
     integer k;
 
@@ -929,7 +1062,7 @@ module evs_slice #(
             // append behind the tail, or start the list
             if (commit_wait) begin
                 wait_tail[f_group]  <= f_event;
-                wait_count[f_group] <= f_wait_up;
+                wait_count[f_group] <= f_waiting + 10'd1;
                 if (!f_kill) begin
                     wait_head[f_group] <= f_event;
                 end
@@ -938,7 +1071,7 @@ module evs_slice #(
             // a granted retry leaves the list
             if (commit_pop) begin
                 wait_head[f_group]  <= evb_q[EVB_LINK +: 9];
-                wait_count[f_group] <= f_wait_down;
+                wait_count[f_group] <= f_waiting - 10'd1;
             end
 
             // A denied enqueue also arms its group, since the room that the
@@ -1034,7 +1167,7 @@ module evs_slice #(
             ctx_men  <= take_rel | (take_add & (add_type != 2'd1));
             ctx_wen  <= 1'b0;
             ctx_ren  <= 1'b1;
-            ctx_addr <= take_rel ? rel_sel_ctx : add_data[ADD_CTX +: 9];
+            ctx_addr <= rel_over_add ? rel_sel_ctx : add_data[ADD_CTX +: 9];
         end else begin
             ctx_men   <= w_hc | (|w_field_mask);
             ctx_wen   <= 1'b1;
