@@ -19,33 +19,33 @@ runs are named by their ``+test=`` argument.
 ===  ==============================================  ========  ==============================================  ==========================================
 ID   Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ==========================================
-R1   An idle core has handles queued from two        high      A dispatch-outstanding bit per core, set at     ``+test=dispatch_outstanding``, with an
+R1   An idle core has handles queued from two        high      A dispatch-outstanding bit per core, set at     ``+test=latency``, with an
      slices. The take condition still holds while              the dequeue and cleared when the event enters   assertion of one event per port register
      the first event is on its way, so a second                the port register, is part of the take
      dequeue overwrites the port register or the               condition
      holder entry and a flow stays held
-R2   A parallel event shares a context index with    high      A parallel bit in the holder entry, whose       ``+test=parallel_mix``, mixing both types
+R2   A parallel event shares a context index with    high      A parallel bit in the holder entry, whose       ``+test=groups``, mixing both types
      a held atomic flow. Its release pops the                  release clears the entry in the dispatch port   on one context index with a group that has
      atomic flow a second time, and a parallel                 without a slice operation, and per-group        no room
      event of a group without room has nowhere to              waiting lists in each slice, linked through
      wait                                                      EVB
-R3   A group limited to two cores at depth 8         medium    Retries only for groups that the queue manager  ``+test=workload_limited_group``, which
+R3   A group limited to two cores at depth 8         medium    Retries only for groups that the queue manager  ``+test=weight0``, which
      retries on every depth fall of the other                  reports as having room, waiting handles kept    must show at most 2.00 cycles per slice
      cores. Failed retries cut each slice to 3                 per group in arrival order, and adds of a       operation, with an assertion of arrival
      operations in 8 cycles, and new adds overtake             waiting group joining its list                  order within a group
      waiting flows
-R4   A registered ``disp_ready`` keeps the event     high      ``disp_ready`` enters the next state of         ``+test=ready_held_high``, with an
+R4   A registered ``disp_ready`` keeps the event     high      ``disp_ready`` enters the next state of         ``+test=latency``, with an
      offered for one cycle after it was taken, and             ``disp_valid`` directly, leaving 4.5 ns         assertion that no event is taken twice
      a core holding ready high takes it twice                  after the 3.1 ns budget
-R5   A widened mask opens core 5 to a waiting        medium    Every slice retries its waiting groups when a   ``+test=mask_widen_retry``, bounding the
+R5   A widened mask opens core 5 to a waiting        medium    Every slice retries its waiting groups when a   ``+test=groups``, bounding the
      group, but no depth falls, so the group waits             configuration copy lands, the copy after a      time to the first dispatch on the new core
      while core 5 is empty                                     reset included
-R6   A counter read during a scheduler reset         high      A synchronized status of the scheduler          ``+test=reset_sched_counter_read``, reading
+R6   A counter read during a scheduler reset         high      A synchronized status of the scheduler          ``+test=ahb``, reading
      waits on an acknowledge flop held in reset,               domain lets such reads complete at once with    during the reset and asserting the reset
      so ``ahb_hreadyout`` stays low and the fabric             0 and OKAY, and the toggle handshake keeps a    while a read waits
      stalls                                                    late acknowledge from answering a later read
-R7   With ``test_clk`` stopped, two shift clocks     high      The divider is held with all shift clocks low   ``+test=shift_clock_edges``, and the scan
-     are high. When ``test_shift`` rises their                 while ``test_shift`` is 0, the tester stops     shift simulation through shift, capture and
+R7   With ``test_clk`` stopped, two shift clocks     high      The divider is held with all shift clocks low   The scan shift simulation
+     are high. When ``test_shift`` rises their                 while ``test_shift`` is 0, the tester stops     through shift, capture and
      muxes step from the stopped ``sched_clk`` to              the functional clocks low before changing it,   shift, with ``test_clk`` stopped in each
      a high shift clock, and two groups capture or             and each group's first edge is a fixed count    divider state, counting edges per group
      shift once more                                           of ``test_clk`` cycles after the rise
@@ -56,7 +56,7 @@ R8   Slices 2 and 3 do not fit the north-west        high      The north-west qu
 R9   An SRAM rotated for the east edge has its       high      Every SRAM stands in R0 or MX                   The CI floorplan check of macro
      Metal4 supply stripes parallel to the Metal5                                                              orientation, and the sign-off grid and
      straps, so nothing connects it to the grid                                                                macro checks
-R10  A registered ``ahb_hreadyout`` that cannot      medium    The address-phase inputs reach                  ``+test=ahb_protocol``, with IDLE
+R10  A registered ``ahb_hreadyout`` that cannot      medium    The address-phase inputs reach                  ``+test=ahb``, with IDLE
      see the address phase returns stale data or               ``ahb_hreadyout`` and the data-phase            transfers, back-to-back reads and a write
      puts a wait state on an IDLE transfer                     registers through one level of logic, leaving   followed by a read of the same register
                                                                5.3 ns after the 4.5 ns budget
@@ -72,22 +72,22 @@ following table.
 ===  ==============================================  ========  ==============================================  ==========================================
 ID   Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ==========================================
-R12  A heavy group keeps every eligible queue at     medium    A starvation guard. A group whose handles       ``+test=starvation_guard``, bounding the
+R12  A heavy group keeps every eligible queue at     medium    A starvation guard. A group whose handles       ``+test=groups``, bounding the
      or above the limit of a lighter group, so the             waited through 16 depth falls makes its next    wait of the lighter group
      lighter group's handles wait for ever                     pick with the depth limit set aside
-R13  After a scheduler reset a core releases the     high      A release acts only on an event that the core   ``+test=reset_sched_stale_release``, which
+R13  After a scheduler reset a core releases the     high      A release acts only on an event that the core   ``+test=resets``, which
      event it held before the reset. The release               has taken. Other releases are accepted,         releases a pre-reset event while a new one
      frees the flow of the new event loaded into               discarded and counted on                        is offered
      its port register, and two cores then hold                RELEASE_DISCARD_COUNT
      one flow
-R14  Leaving the shift mode cuts, drops or adds a    high      On the fall of ``test_shift`` the current       ``+test=shift_clock_edges`` and the scan
-     shift edge in one group, because its mux                  round finishes, and the muxes switch only       shift simulation, lowering ``test_shift``
+R14  Leaving the shift mode cuts, drops or adds a    high      On the fall of ``test_shift`` the current       The scan shift simulation,
+     shift edge in one group, because its mux                  round finishes, and the muxes switch only       lowering ``test_shift``
      switches while its shift clock is high                    once all four shift clocks are low. The tester  in each phase of a round
                                                                keeps ``scan_en`` high until then
-R15  Full slices deadlock with cores that add        high      A separate interconnect add FIFO per slice,     ``+test=noc_reserve_full``, filling every
+R15  Full slices deadlock with cores that add        high      A separate interconnect add FIFO per slice,     ``+test=full``, filling every
      follow-on work before they release. Every                 32 entries per slice kept for interconnect      slice from the packet input port while
-     core waits on the add port, and no release                adds, and the core rule of at most 2            every core adds 2 events before its
-     comes to free an entry                                    interconnect adds per held event                release
+     core waits on the add port, and no release                adds, and the core rule of at most 32           every core adds 2 events before its
+     comes to free an entry                                    interconnect adds undispatched at a time        release
 ===  ==============================================  ========  ==============================================  ==========================================
 
 

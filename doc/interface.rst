@@ -248,13 +248,17 @@ C3. A release that finds no taken event on its port is accepted, discarded and
     the dispatch transfer, a second release of one event, and a release of an
     event taken before a scheduler reset or during the initialization.
 
-C4. A core adds at most 2 events through the interconnect port while it holds
-    one event, before its release. Each slice keeps 32 of its 512 event
-    entries for interconnect adds, which is 2 for each of the 16 cores, so the
-    interconnect port always has room for these adds, and a core that waits
-    for one can still release its event. Adds beyond that limit, or
-    interconnect adds from a source that holds no event, can stop the port
-    until dispatches free entries.
+C4. At most 32 events added through the interconnect port and not yet
+    dispatched are in the block at any time, counted over all slices because
+    they can all hash to one slice. Each slice keeps 32 of its 512 event
+    entries for interconnect adds, so these adds always find room, and a core
+    that waits for one before its release can still release. Cores keep the
+    bound, for example, by having at most 2 of their own interconnect adds
+    undispatched at a time (16 cores). A bound on the adds made while one
+    event is held is not enough: cores that each add 2 events for every event
+    they hold, and release only when their adds are taken, fill the reserve
+    and stop the block with every core waiting on the port. The testbench
+    shows this with its workload settings ``+add_pct=90 +second=40``.
 
 C5. A core that never releases keeps its flow held. The block has no time-out.
 
@@ -746,6 +750,7 @@ Name                    Value                   Clock        Bound  Definition
 ======================  ======================  ===========  =====  ====================================================
 
 The bound column gives the limit that the specification sets, where there is
-one. ``L_RELEASE_QUEUE`` is not visible at the ports, and the testbench
-measures it at the queue write of the queue manager. ``L_QUEUE_DISPATCH`` is
-exact because a queue write is always on an edge of its slice's own parity.
+one. ``L_RELEASE_QUEUE`` is not visible at the ports. The testbench derives
+it from the ports as the release-to-dispatch time of an idle core less
+``L_QUEUE_DISPATCH``, which is exact because a queue write is always on an
+edge of its slice's own parity.
