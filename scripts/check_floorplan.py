@@ -16,9 +16,20 @@ ASPECT_TOLERANCE = 0.05
 UTILIZATION      = 62.0
 PIN_HALO_UM      = 40.0
 SIDE_HALO_UM     = 5.0
-MACRO_COUNT      = 20
+SRAM_1P          = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+SRAM_2P          = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+MACRO_COUNTS     = {SRAM_1P: 15, SRAM_2P: 8}
 MACRO_ORIENTS    = {"N", "FS"}
 SIGNAL_LAYERS    = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+REGION_DENSITY   = 70.0
+PORT_SHARE       = 95.0
+
+# Slices 0 to 3 stand in rows in the south half, slice 4 in the north-west
+# quarter, each SRAM named by slice and role
+SLICE_SRAM       = re.compile(r"^gen_slice\[(\d)\]\.u_slice\.u_(ctx|eva|evb)\.u_macro$")
+QUEUE_SRAM       = re.compile(r"^u_queue\.gen_sram\[(\d)\]\.u_sram\.u_macro$")
+SOUTH_SLICES     = [0, 1, 2, 3]
+NORTH_SLICES     = [4]
 
 # Port name patterns and the edge each must sit on
 PIN_SIDES = [
@@ -130,7 +141,7 @@ def read_def(path):
     blockages = []
     if re.search(r"^BLOCKAGES \d+ ;", text, re.M):
         for entry in section(text, "BLOCKAGES").split(";"):
-            if "PLACEMENT" in entry:
+            if "PLACEMENT" in entry and "SOFT" not in entry and "PARTIAL" not in entry:
                 for (x1, y1), (x2, y2) in zip(*[iter(points(entry))] * 2):
                     blockages.append((x1 / scale, y1 / scale, x2 / scale, y2 / scale))
     design["blockages"] = blockages
@@ -218,8 +229,12 @@ def check(design, sizes, blocks, setup_path, tolerance):
     macros = [c for c in design["components"] if c["master"] in blocks]
     cells = [c for c in design["components"] if c["master"] not in blocks]
     print(f"macros         {len(macros)}")
-    if len(macros) != MACRO_COUNT:
-        failures.append(f"{len(macros)} SRAMs, not {MACRO_COUNT}")
+    for master, count in MACRO_COUNTS.items():
+        found = sum(1 for macro in macros if macro["master"] == master)
+        if found != count:
+            failures.append(f"{found} SRAMs {master}, not {count}")
+    if len(macros) != sum(MACRO_COUNTS.values()):
+        failures.append(f"{len(macros)} SRAMs, not {sum(MACRO_COUNTS.values())}")
     notch = (notch_x, notch_y, x1, y1)
     boxes = []
     for macro in macros:
@@ -255,6 +270,20 @@ def check(design, sizes, blocks, setup_path, tolerance):
                     failures.append(f"{cell['name']} lies in the keep-out of {macro['name']}")
     if intruders > 5:
         failures.append(f"{intruders} cells lie in SRAM keep-outs in all")
+
+    # Pin sides face a channel: nothing but the keep-out within the halo
+    for macro, box in boxes:
+        if macro["orient"] == "N":
+            side = (box[0], box[1] - PIN_HALO_UM, box[2], box[1])
+        else:
+            side = (box[0], box[3], box[2], box[3] + PIN_HALO_UM)
+        if side[1] < y0 + margin_y - 0.01 or side[3] > y1 - margin_y + 0.01:
+            failures.append(f"{macro['name']} has its pins on the edge of the core")
+        for other, other_box in boxes:
+            if other is not macro and overlap(side, other_box) > 0:
+                failures.append(f"{macro['name']} has its pins against {other['name']}")
+
+    failures += check_regions(design, boxes, cells, sizes, x0, y0, x1, y1, notch_x, notch_y, margin_x, margin_y)
 
     # Pin sides and layers
     sides = {}
@@ -304,6 +333,90 @@ def check(design, sizes, blocks, setup_path, tolerance):
     if setting.group(1) != f"{SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]}":
         failures.append(f"flow routes signals on {setting.group(1)}")
 
+    return failures
+
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+def check_regions(design, boxes, cells, sizes, x0, y0, x1, y1, notch_x, notch_y, margin_x, margin_y):
+    failures = []
+    core_x1, core_y1 = x0 + margin_x, y0 + margin_y
+    core_x2, core_y2 = x1 - margin_x, y1 - margin_y
+    core_nx, core_ny = notch_x - margin_x, notch_y - margin_y
+
+    roles = {}
+    queue = {}
+    for macro, box in boxes:
+        slice_match = SLICE_SRAM.match(macro["name"])
+        queue_match = QUEUE_SRAM.match(macro["name"])
+        if slice_match:
+            roles.setdefault(int(slice_match.group(1)), {})[slice_match.group(2)] = box
+        elif queue_match:
+            queue[int(queue_match.group(1))] = box
+        else:
+            failures.append(f"SRAM {macro['name']} has no known role")
+    if sorted(roles) != SOUTH_SLICES + NORTH_SLICES or any(len(r) != 3 for r in roles.values()):
+        return failures + [f"slice SRAMs found: {sorted((s, sorted(r)) for s, r in roles.items())}"]
+    if sorted(queue) != list(range(8)):
+        return failures + [f"queue SRAMs found: {sorted(queue)}"]
+
+    # Columns: west strip up to the queue SRAMs, queue column up to the slices
+    strip_x2 = min(box[0] for box in queue.values()) - SIDE_HALO_UM
+    column_x2 = max(box[2] for box in queue.values()) + SIDE_HALO_UM
+    for index, box in queue.items():
+        ys = [(p["box"][1] + p["box"][3]) / 2 for p in design["pins"]
+              if re.match(rf"^(disp|rel)_(valid|ready)\[({2 * index}|{2 * index + 1})\]$", p["name"])]
+        centre = (box[1] + box[3]) / 2
+        if not ys or not min(ys) - 100 <= centre <= max(ys) + 100:
+            failures.append(f"queue SRAM {index} is not level with cores {2 * index} and {2 * index + 1}")
+
+    # Slices: a row of three each in the south half, a stack in the north-west
+    for slice_index in SOUTH_SLICES:
+        row = roles[slice_index].values()
+        if len({round(box[1], 2) for box in row}) != 1:
+            failures.append(f"slice {slice_index} SRAMs are not in one row")
+        if any(box[3] > core_ny or box[0] < column_x2 for box in row):
+            failures.append(f"slice {slice_index} SRAMs lie outside the south half")
+    for slice_index in NORTH_SLICES:
+        stack = roles[slice_index].values()
+        if len({round(box[0], 2) for box in stack}) != 1:
+            failures.append(f"slice {slice_index} SRAMs are not stacked")
+        if any(box[1] < core_ny or box[2] > core_nx or box[0] < column_x2 for box in stack):
+            failures.append(f"slice {slice_index} SRAMs lie outside the north-west quarter")
+
+    # Dispatch ports in the west strip
+    ports = [c for c in cells if c["name"].startswith("gen_port[")]
+    inside = sum(1 for c in ports if c["x"] < strip_x2)
+    share = 100.0 * inside / len(ports) if ports else 0.0
+    print(f"port cells     {inside} of {len(ports)} in the west strip ({share:.1f}%)")
+    if share < PORT_SHARE:
+        failures.append(f"{share:.1f}% of the dispatch port cells lie in the west strip, not {PORT_SHARE}%")
+
+    # Local density of each region, cells by their lower left corner
+    back_y = roles[2]["ctx"][1] - SIDE_HALO_UM
+    regions = [
+        ("west_strip", (core_x1, core_y1, strip_x2, core_y2)),
+        ("queue_column", (strip_x2, core_y1, column_x2, core_y2)),
+        ("south_pair_a", (column_x2, core_y1, core_x2, back_y)),
+        ("south_pair_b", (column_x2, back_y, core_x2, core_ny)),
+        ("nw_quarter", (column_x2, core_ny, core_nx, core_y2)),
+    ]
+    print(f"{'region':14s} {'free_um2':>10s} {'cells_um2':>10s} {'density':>8s}")
+    for name, region in regions:
+        area = (region[2] - region[0]) * (region[3] - region[1])
+        taken = sum(overlap(region, box) for _, box in boxes)
+        taken += sum(overlap(region, blockage) for blockage in design["blockages"])
+        used = 0.0
+        for cell in cells:
+            if region[0] <= cell["x"] < region[2] and region[1] <= cell["y"] < region[3]:
+                width, height = sizes[cell["master"]]
+                used += width * height
+        free = area - taken
+        density = 100.0 * used / free if free > 0 else 100.0
+        print(f"{name:14s} {free:10.0f} {used:10.0f} {density:7.1f}%")
+        if density > REGION_DENSITY:
+            failures.append(f"region {name} at {density:.1f}% local density, over {REGION_DENSITY}%")
     return failures
 
 

@@ -33,14 +33,6 @@ foreach inst [[block] getInsts] {
 }
 puts [format "scan flop allowance %12.0f um2" $scan_area]
 
-# A trial netlist without the unit logic is sized from the planned cell
-# area instead, so that the outline is already the full-size one.
-if {[info exists ::env(PLAN_CELL_AREA_UM2)]} {
-    set cell_area $::env(PLAN_CELL_AREA_UM2)
-    set scan_area 0.0
-    puts [format "planned cell area   %12.0f um2 (PLAN_CELL_AREA_UM2)" $cell_area]
-}
-
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -53,31 +45,8 @@ set row_height  3.78
 set margin_x    [expr {21 * $site_width}]
 set margin_y    [expr {3 * $row_height}]
 
-set sram_1p_width  [to_um [[[ord::get_db] findMaster $sram_1p] getWidth]]
-set sram_1p_height [to_um [[[ord::get_db] findMaster $sram_1p] getHeight]]
-set sram_2p_width  [to_um [[[ord::get_db] findMaster $sram_2p] getWidth]]
-set sram_2p_height [to_um [[[ord::get_db] findMaster $sram_2p] getHeight]]
-
-# The west strip carries the two shared return buses (2 x 114 wires) on
-# Metal4, which should take at most half of its vertical tracks.
-set return_wires [expr {2 * 114}]
-set strip_width  [expr {2 * $site_width * ceil(2.0 * $return_wires * $site_width / (2 * $site_width))}]
-
-# West strip, queue column and three slice columns side by side, each
-# slice column with an open width for vertical routing beside its SRAMs
-set pin_halo    40.0
-set side_halo   5.0
-set open_width  40.0
-set least_width [expr {$strip_width + $sram_2p_width + 2 * $side_halo \
-                       + 3 * ($sram_1p_width + 2 * $side_halo + $open_width)}]
-
 set l_area      [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_width  [expr {sqrt($l_area / 0.75 * $aspect)}]
-if {$core_width < $least_width} {
-    puts [format "outline set by the SRAM columns: %.0f um instead of %.0f um" $least_width $core_width]
-    set core_width $least_width
-}
-set core_width  [expr {2 * $site_width * ceil($core_width / (2 * $site_width))}]
+set core_width  [expr {2 * $site_width * ceil(sqrt($l_area / 0.75 * $aspect) / (2 * $site_width))}]
 set core_height [expr {2 * $row_height * ceil($core_width / $aspect / (2 * $row_height))}]
 
 set core_x1  $margin_x
@@ -116,111 +85,159 @@ make_tracks TopMetal2
 apply_settings
 
 # ----------------------------------------------------------------------------
-# Columns
+# SRAMs by role
 # ----------------------------------------------------------------------------
-set strip_x2  [expr {$core_x1 + $strip_width}]
-set queue_x1  [snap [expr {$strip_x2 + $side_halo}] $site_width]
-set column_x2 [snap [expr {$queue_x1 + $sram_2p_width + $side_halo}] $site_width]
-
-# Three slice columns share the south half east of the queue column.
-set slice_width [expr {($core_x2 - $column_x2) / 3.0}]
-if {$slice_width < $sram_1p_width + 2 * $side_halo + $open_width} {
-    error "south half too narrow for three slice columns: [format %.0f $slice_width] um"
-}
-
-# ----------------------------------------------------------------------------
-# SRAM placement
-# ----------------------------------------------------------------------------
-# Pins sit on the south edge of every SRAM view. R0 keeps them south and MX
-# turns them north. A rotated SRAM would put its Metal4 supply stripes
-# parallel to the Metal5 straps, so only these two orientations are used.
-set placed_srams {}
+set sram_1p_width  [to_um [[[ord::get_db] findMaster $sram_1p] getWidth]]
+set sram_1p_height [to_um [[[ord::get_db] findMaster $sram_1p] getHeight]]
+set sram_2p_width  [to_um [[[ord::get_db] findMaster $sram_2p] getWidth]]
+set sram_2p_height [to_um [[[ord::get_db] findMaster $sram_2p] getHeight]]
 
 proc sram_role {inst} {
     set name [inst_name $inst]
-    if {[regexp {gen_slice\[(\d+)\]} $name -> slice]} {
-        foreach role {ctx eva evb} {
-            if {[string match -nocase "*$role*" [lindex [split $name .] end-1]]} {
-                return [list $role $slice]
-            }
-        }
-        foreach role {ctx eva evb} {
-            if {[string match -nocase "*$role*" $name]} {
-                return [list $role $slice]
-            }
-        }
+    if {[regexp {gen_slice\[(\d+)\]\.u_slice\.u_(ctx|eva|evb)\.} $name -> slice role]} {
+        return [list $role $slice]
     }
-    if {[string match "u_queue*" $name] && [regexp {\[(\d+)\][^\[]*$} $name -> index]} {
+    if {[regexp {^u_queue\.gen_sram\[(\d+)\]\.} $name -> index]} {
         return [list queue $index]
     }
     error "SRAM $name has no known role"
 }
 
-# Queue SRAM k is level with the dispatch pins of cores 2k and 2k+1.
-foreach inst [insts_of_master $sram_2p] {
+set slice_srams {}
+foreach inst [insts_of_master $sram_1p] {
+    lassign [sram_role $inst] role slice
+    dict set slice_srams $slice $role $inst
+}
+set queue_srams [insts_of_master $sram_2p]
+set num_slices  [dict size $slice_srams]
+
+# Four slices fill the south half in rows and the fifth stands in the
+# north-west quarter, so the floorplan holds exactly five.
+if {$num_slices != 5 || [llength $queue_srams] != 8} {
+    error "floorplan is for 5 slices and 8 queue SRAMs, netlist has $num_slices and [llength $queue_srams]"
+}
+dict for {slice roles} $slice_srams {
+    if {[dict size $roles] != 3} {
+        error "slice $slice has SRAMs [dict keys $roles]"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Columns
+# ----------------------------------------------------------------------------
+# The west strip carries the return buses north and south to all sixteen
+# ports on Metal2 and Metal4. Two slices share one bus of 114 wires, and
+# the buses should take at most half of the strip's Metal4 tracks.
+set pin_halo     40.0
+set side_halo    5.0
+set return_buses [expr {($num_slices + 1) / 2}]
+set return_wires [expr {114 * $return_buses}]
+set strip_width  [expr {2 * $site_width * ceil($return_wires * 2 * $site_width / (2 * $site_width))}]
+set strip_x2     [expr {$core_x1 + $strip_width}]
+set queue_x1     [snap [expr {$strip_x2 + $side_halo}] $site_width]
+set column_x2    [snap [expr {$queue_x1 + $sram_2p_width + $side_halo}] $site_width]
+
+# Each slice row holds EVA, EVB and CTX side by side, with open widths for
+# vertical routing between them. The broadcasts from the queue column and
+# the scheduler registers to all five slices come up the west open width,
+# which takes what the other two leave. The middle one lies under the notch
+# corner and takes the interconnect add pins, and the east one the slices'
+# own routes between their channels.
+set sram_pitch   [expr {$sram_1p_width + 2 * $side_halo}]
+set middle_width 120.0
+set east_width   40.0
+set west_width   [expr {$core_x2 - $column_x2 - 3 * $sram_pitch - $middle_width - $east_width}]
+if {$west_width < $middle_width} {
+    error "south half leaves [format %.0f $west_width] um for the west open width"
+}
+set eva_x [snap [expr {$column_x2 + $west_width + $side_halo}] $site_width]
+set evb_x [snap [expr {$eva_x + $sram_pitch + $middle_width}] $site_width]
+set ctx_x [snap [expr {$evb_x + $sram_pitch + $east_width}] $site_width]
+if {$ctx_x + $sram_1p_width + $side_halo > $core_x2} {
+    set ctx_x [expr {$ctx_x - $site_width}]
+}
+set row_x [list $eva_x $evb_x $ctx_x]
+
+# ----------------------------------------------------------------------------
+# South half rows
+# ----------------------------------------------------------------------------
+# Bottom to top: slice 0 (pins north), channel A, slice 1 (pins south),
+# back to back with slice 2 (pins north), channel B, slice 3 (pins south),
+# and a band under the notch for the interconnect add pins. The two slices
+# of a channel share a return bus, which leaves the channel westward.
+set top_band    25.0
+set fixed_height [expr {4 * $sram_1p_height + 4 * $pin_halo + 4 * $side_halo + $top_band}]
+set slice_channel [expr {($notch_y - $core_y1 - $fixed_height) / 2.0}]
+if {$slice_channel < 120} {
+    error "south half leaves [format %.0f $slice_channel] um for each slice channel"
+}
+set row0_y [snap [expr {$core_y1 + $side_halo}] $row_height $core_y1]
+set row1_y [snap [expr {$row0_y + $sram_1p_height + 2 * $pin_halo + $slice_channel}] $row_height $core_y1]
+set row2_y [snap [expr {$row1_y + $sram_1p_height + 2 * $side_halo}] $row_height $core_y1]
+set row3_y [snap [expr {$row2_y + $sram_1p_height + 2 * $pin_halo + $slice_channel}] $row_height $core_y1]
+set row_y      [list $row0_y $row1_y $row2_y $row3_y]
+set row_orient {MX R0 MX R0}
+
+set placed_srams {}
+foreach slice {0 1 2 3} {
+    set y      [lindex $row_y $slice]
+    set orient [lindex $row_orient $slice]
+    foreach role {eva evb ctx} x $row_x {
+        place_macro [dict get $slice_srams $slice $role] $x $y $orient
+        lappend placed_srams [dict get $slice_srams $slice $role]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# North-west quarter stack
+# ----------------------------------------------------------------------------
+# Slice 4 above the notch corner, in the column of EVA below so that the
+# open width west of it runs the whole height. Bottom to top: a band for
+# the ingress by the packet input pins, CTX (pins south), EVA (pins north),
+# the read channel and EVB (pins south) under the north edge.
+if {$eva_x + $sram_1p_width + $side_halo > $notch_x} {
+    error "north-west quarter too narrow for slice 4"
+}
+set evb4_y [snap [expr {$core_y2 - $side_halo - $sram_1p_height}] $row_height $core_y1]
+set eva4_y [snap [expr {$evb4_y - 2 * $pin_halo - $slice_channel - $sram_1p_height}] $row_height $core_y1]
+set ctx4_y [snap [expr {$eva4_y - 2 * $side_halo - $sram_1p_height}] $row_height $core_y1]
+set ingress_band [expr {$ctx4_y - $pin_halo - $notch_y}]
+if {$ingress_band < 150} {
+    error "north-west quarter leaves [format %.0f $ingress_band] um for the ingress band"
+}
+place_macro [dict get $slice_srams 4 ctx] $eva_x $ctx4_y R0
+place_macro [dict get $slice_srams 4 eva] $eva_x $eva4_y MX
+place_macro [dict get $slice_srams 4 evb] $eva_x $evb4_y R0
+lappend placed_srams {*}[dict values [dict get $slice_srams 4]]
+
+# ----------------------------------------------------------------------------
+# Queue column
+# ----------------------------------------------------------------------------
+# Queue SRAM k tops the stretch of cores 2k and 2k+1, with its pins south
+# into the gap below it. Under SRAM 0 this leaves room for the fabric
+# interface by the south pins.
+foreach inst $queue_srams {
     lassign [sram_role $inst] role index
-    set centre [expr {$core_y1 + (2 * $index + 1) * $core_height / 16.0}]
-    set y [snap [expr {$centre - $sram_2p_height / 2}] $row_height $core_y1]
+    set top [expr {$core_y1 + (2 * $index + 2) * $core_height / 16.0 - $side_halo}]
+    set y   [snap [expr {$top - $sram_2p_height - $row_height / 2}] $row_height $core_y1]
     place_macro $inst $queue_x1 $y R0
     lappend placed_srams $inst
 }
 
-# South half, bottom to top: the channel by the south pins, EVB (pins
-# north), the dispatch read channel, EVA (pins south), CTX (pins north)
-# and the context channel under the notch.
-set south_channel 110.0
-set read_channel  280.0
-set back_gap      20.0
-
-set evb_y [snap [expr {$core_y1 + $south_channel}] $row_height $core_y1]
-set eva_y [snap [expr {$evb_y + $sram_1p_height + $read_channel}] $row_height $core_y1]
-set ctx_y [snap [expr {$eva_y + $sram_1p_height + $back_gap}] $row_height $core_y1]
-set context_channel [expr {$notch_y - $ctx_y - $sram_1p_height}]
-if {$context_channel < 150} {
-    error "south half leaves [format %.0f $context_channel] um for the context channel"
+set sram_count [llength $placed_srams]
+if {$sram_count != 23} {
+    error "expected 23 SRAMs, placed $sram_count"
 }
 
-# North-west quarter, mirrored: context channel over the notch corner,
-# CTX (pins south), EVA (pins north), read channel, EVB (pins south).
-set top_margin 60.0
-set stack_3    [expr {3 * $sram_1p_height + $back_gap + $read_channel}]
-set ctx3_y [snap [expr {$core_y2 - $top_margin - $stack_3}] $row_height $core_y1]
-set eva3_y [snap [expr {$ctx3_y + $sram_1p_height + $back_gap}] $row_height $core_y1]
-set evb3_y [snap [expr {$eva3_y + $sram_1p_height + $read_channel}] $row_height $core_y1]
-set slice3_x [snap [expr {$notch_x - 2 * $side_halo - $sram_1p_width}] $site_width]
-if {$ctx3_y - $notch_y < 150 || $slice3_x - $column_x2 < $open_width} {
-    error "north-west quarter too small for slice 3; the tall outline is needed"
-}
-
-foreach inst [insts_of_master $sram_1p] {
-    lassign [sram_role $inst] role slice
-    if {$slice == 3} {
-        set x $slice3_x
-        switch $role {
-            ctx { place_macro $inst $x $ctx3_y R0 }
-            eva { place_macro $inst $x $eva3_y MX }
-            evb { place_macro $inst $x $evb3_y R0 }
-        }
-    } else {
-        set x [snap [expr {$column_x2 + ($slice + 0.5) * $slice_width - $sram_1p_width / 2}] $site_width]
-        switch $role {
-            evb { place_macro $inst $x $evb_y MX }
-            eva { place_macro $inst $x $eva_y R0 }
-            ctx { place_macro $inst $x $ctx_y MX }
-        }
-    }
-    lappend placed_srams $inst
-}
-
-if {[llength $placed_srams] != 20} {
-    error "expected 20 SRAMs, found [llength $placed_srams]"
-}
+puts [format "west strip          %8.2f um, queue column to %.2f um" $strip_width $column_x2]
+puts [format "open widths         %8.2f %.2f %.2f um, slice channels %.2f um, ingress band %.2f um" \
+    $west_width $middle_width $east_width $slice_channel $ingress_band]
 
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 # A hard blockage of 40 um on the pin side leaves room for the pin escape
-# and the registers beside it, 10 um on the other sides.
+# and the registers beside it, 5 um on the other sides.
 foreach inst $placed_srams {
     lassign [inst_box $inst] x1 y1 x2 y2
     if {[$inst getOrient] eq "R0"} {
@@ -243,67 +260,96 @@ foreach inst $placed_srams {
 cut_rows -halo_width_x $side_halo -halo_width_y $side_halo
 
 # ----------------------------------------------------------------------------
-# Placement regions
+# Routing corridors
 # ----------------------------------------------------------------------------
-# Only the dispatch ports are fenced, into the west strip. The placer closes
-# a region that holds cells to all others, and slice fences starved the
-# shared logic between them (34% of the die over routing capacity, against
-# 10% with the slices free), so the slices keep to their SRAMs by
-# connectivity alone and their regions are kept for the density table.
-set west_box   [list $core_x1 $core_y1 $strip_x2 $core_y2]
-set queue_box  [list $strip_x2 $core_y1 $column_x2 $core_y2]
-set nw_box     [list $column_x2 $notch_y $notch_x $core_y2]
-set south_box  [list $column_x2 $core_y1 $core_x2 $notch_y]
+# Beside the SRAMs only the open widths carry Metal2 and Metal4 between the
+# channels, and the placer fills them with logic whose pin access takes
+# Metal2 away. Soft blockages keep the global placer out of them, while
+# buffers and legalization may still use them. At the channel heights the
+# open widths stay free for cells, which gave less overflow than keeping
+# them clear over the whole height.
+set south_gaps [list \
+    $column_x2 [expr {$eva_x - $side_halo}] \
+    [expr {$eva_x + $sram_1p_width + $side_halo}] [expr {$evb_x - $side_halo}] \
+    [expr {$evb_x + $sram_1p_width + $side_halo}] [expr {$ctx_x - $side_halo}]]
+set north_gaps [list \
+    $column_x2 [expr {$eva_x - $side_halo}] \
+    [expr {$eva_x + $sram_1p_width + $side_halo}] $notch_x]
 
-set west_region [odb::dbRegion_create [block] west_strip]
-$west_region setRegionType INCLUSIVE
-odb::dbBox_create $west_region [um $core_x1] [um $core_y1] [um $strip_x2] [um $core_y2]
-
-set slice_boxes {}
-foreach slice {0 1 2} {
-    set x1 [expr {$column_x2 + $slice * $slice_width}]
-    lappend slice_boxes [list $x1 $core_y1 [expr {$x1 + $slice_width}] $notch_y]
+foreach y $row_y {
+    foreach {x1 x2} $south_gaps {
+        create_blockage -region [list $x1 $y $x2 [expr {$y + $sram_1p_height}]] -soft
+    }
+}
+foreach y [list $ctx4_y $eva4_y $evb4_y] {
+    foreach {x1 x2} $north_gaps {
+        create_blockage -region [list $x1 $y $x2 [expr {$y + $sram_1p_height}]] -soft
+    }
 }
 
+# Scan flops are swapped in here, before the regions take their members
+# and before the grid is built, because the swap makes new instances.
+stage_hook POST_FLOORPLAN_TCL
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
 # Synthesis names registers and kept cells by their module but numbers
 # the gates, so the gates follow their registers by connectivity. Units
-# without a region (queue manager, ingress, fabric interface) take part,
-# so that the slices do not absorb their gates.
+# without a region take part, so that the slices do not absorb their gates.
 # Name patterns use ? for the brackets of generate indexes.
 label_units {
-    gen_port?*?.u_port.*    west_strip
-    gen_slice?0?.u_slice.*  slice_0
-    gen_slice?1?.u_slice.*  slice_1
-    gen_slice?2?.u_slice.*  slice_2
-    gen_slice?3?.u_slice.*  slice_3
+    gen_port?*?.u_port.*     ports
+    gen_slice?0?.u_slice.*   slice_0
+    gen_slice?1?.u_slice.*   slice_1
+    gen_slice?2?.u_slice.*   slice_2
+    gen_slice?3?.u_slice.*   slice_3
+    gen_slice?4?.u_slice.*   slice_4
 }
 grow_units 40 16
 
-foreach region [[block] getRegions] {
-    set count 0
-    set area 0.0
-    foreach inst [array names unit_of] {
-        if {$unit_of($inst) eq [$region getName]} {
-            $region addInst $inst
-            incr count
-            set area [expr {$area + [inst_area $inst]}]
-        }
+# The dispatch ports are fenced at 40% density against the west edge, by
+# their pins. The global placer keeps all other cells out of a region too,
+# so the fence is no wider than the ports need. The east part of the strip
+# is left to the return buses, which run north and south past all sixteen
+# ports.
+set port_cells {}
+set port_area  0.0
+foreach inst [array names unit_of] {
+    if {$unit_of($inst) eq "ports"} {
+        lappend port_cells $inst
+        set port_area [expr {$port_area + [inst_area $inst]}]
     }
-    puts [format "region %-12s %7d cells %10.0f um2" [$region getName] $count $area]
 }
+set port_width [expr {2 * $site_width * ceil($port_area / (0.4 * $core_height) / (2 * $site_width))}]
+set port_x2    [expr {$core_x1 + $port_width}]
+
+set port_region [odb::dbRegion_create [block] west_strip]
+$port_region setRegionType INCLUSIVE
+odb::dbBox_create $port_region [um $core_x1] [um $core_y1] [um $port_x2] [um $core_y2]
+foreach inst $port_cells {
+    $port_region addInst $inst
+}
+puts [format "port fence          %8.2f um, %d cells, %.0f um2" $port_width [llength $port_cells] $port_area]
+
+create_blockage -region [list $port_x2 $core_y1 $strip_x2 $core_y2] -soft
 
 # ----------------------------------------------------------------------------
 # Region table
 # ----------------------------------------------------------------------------
+# Planned homes of the units, with the scan flops once the swap has run
+set west_box    [list $core_x1 $core_y1 $strip_x2 $core_y2]
+set queue_box   [list $strip_x2 $core_y1 $column_x2 $core_y2]
+set back_y      [expr {$row2_y - $side_halo}]
+set pair_a_box  [list $column_x2 $core_y1 $core_x2 $back_y]
+set pair_b_box  [list $column_x2 $back_y $core_x2 $notch_y]
+set nw_box      [list $column_x2 $notch_y $notch_x $core_y2]
 set region_table [list \
-    west_strip   [list $west_box]  {west_strip} \
-    queue_column [list $queue_box] {u_queue} \
-    nw_quarter   [list $nw_box]    {slice_3} \
-    south_half   [list $south_box] {slice_0 slice_1 slice_2 u_ingress u_fabric u_bank_? u_regs
-                                    u_test gen_return* u_sched_reset u_fabric_reset gen_group_clock*} \
-    slice_0      [list [lindex $slice_boxes 0]] {slice_0} \
-    slice_1      [list [lindex $slice_boxes 1]] {slice_1} \
-    slice_2      [list [lindex $slice_boxes 2]] {slice_2}]
+    west_strip   [list $west_box]   {ports u_regs} \
+    queue_column [list $queue_box]  {u_queue u_fabric u_bank_? u_test u_sched_reset u_fabric_reset gen_group_clock*} \
+    south_pair_a [list $pair_a_box] {slice_0 slice_1 gen_return?0?*} \
+    south_pair_b [list $pair_b_box] {slice_2 slice_3 gen_return?1?*} \
+    nw_quarter   [list $nw_box]     {slice_4 u_ingress gen_return?2?*}]
 
 stage_report floorplan_regions {report_region_density $region_table 0}
 
@@ -311,16 +357,25 @@ puts [format "utilization over the L %.1f%% (cells and SRAMs), %.1f%% with scan 
     [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}] \
     [expr {100.0 * ($cell_area + $scan_area + $macro_area) / $core_l_area}]]
 
+# Channels, for the placed density table
+set channel_a_box [list $column_x2 [expr {$row0_y + $sram_1p_height}] $core_x2 $row1_y]
+set channel_b_box [list $column_x2 [expr {$row2_y + $sram_1p_height}] $core_x2 $row3_y]
+set nw_read_box   [list $column_x2 [expr {$eva4_y + $sram_1p_height}] $notch_x $evb4_y]
+set ingress_box   [list $column_x2 $notch_y $notch_x $ctx4_y]
+set channel_table [list \
+    channel_a    [list $channel_a_box] {} \
+    channel_b    [list $channel_b_box] {} \
+    nw_read      [list $nw_read_box]   {} \
+    ingress_band [list $ingress_box]   {}]
+
 # Values for the later stages and the floorplan check
 set channel [open [stage_path 1_floorplan_values tcl] w]
 foreach name {core_x1 core_y1 core_x2 core_y2 notch_x notch_y die_x2 die_y2 die_nx die_ny
-              strip_x2 column_x2 slice_width pin_halo side_halo} {
+              strip_x2 port_x2 column_x2 row_x row_y pin_halo side_halo} {
     puts $channel [list set $name [set $name]]
 }
 puts $channel [list set region_table $region_table]
+puts $channel [list set channel_table $channel_table]
 close $channel
-
-# Scan flops are swapped in here, before the grid is built.
-stage_hook POST_FLOORPLAN_TCL
 
 stage_save 1_floorplan

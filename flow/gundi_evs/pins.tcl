@@ -67,15 +67,18 @@ for {set core 0} {$core < 16} {incr core} {
 # ----------------------------------------------------------------------------
 # Notch edges: add-work ports, next to the inner corner
 # ----------------------------------------------------------------------------
-place_column [add_ports add_pkt] [expr {$die_nx - $pin_depth}] [expr {$die_ny + 20}] 1.26
-place_row    [add_ports add_noc] [expr {$die_nx + 20}] [expr {$die_ny - $pin_depth}] 1.92
+# The interconnect pins stand at every second Metal2 track, so that all of
+# them lie over the open width under the corner and none over the top row
+# of SRAMs. The packet input pins start clear of the corner's crowding.
+place_column [add_ports add_pkt] [expr {$die_nx - $pin_depth}] [expr {$die_ny + 40}] 1.26
+place_row    [add_ports add_noc] [expr {$die_nx + 5}] [expr {$die_ny - $pin_depth}] 0.96
 
 # ----------------------------------------------------------------------------
 # South edge: test, clocks and resets, AHB-Lite
 # ----------------------------------------------------------------------------
-# Clocks and resets sit near the centre of mass of the L, about 5/12 of
-# the width from the west, with test pins to the west of them and the
-# AHB-Lite pins to the east, beside the fabric interface.
+# The first slice row stands on the south edge of the core, so the south
+# pins sit under the queue column, whose south end holds the fabric
+# interface: test pins to the west, then clocks and resets, then AHB-Lite.
 set south_pitch 1.92
 set test_ports [concat [bus scan_in 0 15] [bus scan_out 0 15] scan_en test_mode test_shift]
 set clock_ports {test_clk test_rst_n sched_clk sched_rst_n fabric_clk fabric_rst_n}
@@ -83,11 +86,13 @@ set ahb_ports [concat ahb_hsel [bus ahb_haddr 0 11] [bus ahb_htrans 0 1] ahb_hwr
     [bus ahb_hsize 0 2] [bus ahb_hburst 0 2] [bus ahb_hprot 0 3] [bus ahb_hwdata 0 31] \
     ahb_hready ahb_hreadyout ahb_hresp [bus ahb_hrdata 0 31]]
 
-set clock_x [expr {$die_x2 * 5 / 12}]
-set test_x  [expr {$clock_x - 20 - [llength $test_ports] * $south_pitch}]
-place_row $test_ports $test_x $pin_depth $south_pitch
-place_row $clock_ports $clock_x $pin_depth [expr {4 * $south_pitch}]
-place_row $ahb_ports [expr {$clock_x + 20 + 4 * $south_pitch * [llength $clock_ports]}] $pin_depth $south_pitch
+set gap        20.0
+set clock_span [expr {4 * $south_pitch * [llength $clock_ports]}]
+set south_span [expr {([llength $test_ports] + [llength $ahb_ports]) * $south_pitch + $clock_span + 2 * $gap}]
+set test_x     [expr {($strip_x2 + $column_x2 - $south_span) / 2}]
+set clock_x    [expr {[place_row $test_ports $test_x $pin_depth $south_pitch] + $gap}]
+set ahb_x      [expr {[place_row $clock_ports $clock_x $pin_depth [expr {4 * $south_pitch}]] + $gap}]
+place_row $ahb_ports $ahb_x $pin_depth $south_pitch
 
 # ----------------------------------------------------------------------------
 # Completeness

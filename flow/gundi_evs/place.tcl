@@ -17,12 +17,15 @@ global_placement -timing_driven -routability_driven -density 0.6
 # Scan chains are stitched here, by location.
 stage_hook POST_GLOBAL_PLACE_TCL
 
+stage_save 4_1_global_place
+
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
@@ -55,9 +58,19 @@ stage_report place_utilization {
         [llength [[block] getInsts]] $cell_area $macro_area]
     puts [format "utilization over the L %.1f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_l_area}]]
     report_region_density $region_table 1
+    report_region_density $channel_table 1
 }
 
-# Congestion of a first global route
+# ----------------------------------------------------------------------------
+# First global route
+# ----------------------------------------------------------------------------
+# Metal2 serves the cells' pin access and Metal3 the west edge pins, so
+# both keep more tracks in reserve. The placer reads these adjustments too,
+# so they are set only after placement.
+set_global_routing_layer_adjustment Metal2        0.65
+set_global_routing_layer_adjustment Metal3        0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
 global_route -allow_congestion -verbose -congestion_report_file [file join $::env(BUILD_DIR) reports place_congestion.rpt]
 
 stage_save 4_place

@@ -29,14 +29,15 @@ set lef_files [list \
     [file join $sram_dir lef $sram_1p.lef] \
     [file join $sram_dir lef $sram_2p.lef]]
 
-# The kit has no Liberty view of the two-port SRAM, so its paths are
-# untimed until one is made.
+# The SRAM views are characterized at -55 C for the fast corner.
 set slow_libs [list \
     [file join $platform_dir lib sg13g2_stdcell_slow_1p08V_125C.lib] \
-    [file join $sram_dir lib ${sram_1p}_slow_1p08V_125C.lib]]
+    [file join $sram_dir lib ${sram_1p}_slow_1p08V_125C.lib] \
+    [file join $sram_dir lib ${sram_2p}_slow_1p08V_125C.lib]]
 set fast_libs [list \
     [file join $platform_dir lib sg13g2_stdcell_fast_1p32V_m40C.lib] \
-    [file join $sram_dir lib ${sram_1p}_fast_1p32V_m55C.lib]]
+    [file join $sram_dir lib ${sram_1p}_fast_1p32V_m55C.lib] \
+    [file join $sram_dir lib ${sram_2p}_fast_1p32V_m55C.lib]]
 
 # ----------------------------------------------------------------------------
 # Settings by stage

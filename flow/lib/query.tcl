@@ -82,12 +82,15 @@ proc inst_box {inst} {
 }
 
 # Local density of each region: cell area over the region less its macros
-# and placement blockages. Cells count by their unit (label_units,
+# and hard placement blockages. Cells count by their unit (label_units,
 # grow_units) before placement and by their position once placed.
 proc report_region_density {regions placed} {
     global unit_of
     set blockages {}
     foreach blockage [[block] getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
         set box [$blockage getBBox]
         lappend blockages [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
     }
