@@ -18,6 +18,55 @@ set failures    {}
 source [file join [file dirname [info script]] scan_common.tcl]
 
 # ----------------------------------------------------------------------------
+# Chain links through port and repair buffers
+# ----------------------------------------------------------------------------
+# Placement buffers the ports, and repair may buffer a link or put an
+# inverter pair on it, so a link is followed through buffers and inverters
+# to the scan inputs and ports it reaches. One reached through an odd
+# number of inverters would shift inverted data and counts as a fault.
+proc scan_reach {net depth inverted} {
+    set cells {}
+    set ports {}
+    if {$depth > 16} {
+        return [list $cells $ports]
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend ports [list [$bterm getName] $inverted]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        set out    ""
+        set flip   $inverted
+        if {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
+            lappend cells [list $inst $inverted]
+        } elseif {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+            set out [[$inst findITerm X] getNet]
+        } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
+            set out  [[$inst findITerm Y] getNet]
+            set flip [expr {!$inverted}]
+        }
+        if {$out ne "" && $out ne "NULL"} {
+            lassign [scan_reach $out [expr {$depth + 1}] $flip] more_cells more_ports
+            lappend cells {*}$more_cells
+            lappend ports {*}$more_ports
+        }
+    }
+    return [list $cells $ports]
+}
+
+proc scan_next_on {net} {
+    return [lindex [scan_reach $net 0 0] 0]
+}
+
+proc scan_ports_on {net} {
+    return [lindex [scan_reach $net 0 0] 1]
+}
+
+# ----------------------------------------------------------------------------
 # Scan flops
 # ----------------------------------------------------------------------------
 set all_scan {}
@@ -47,13 +96,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length 0
     set last   ""
     while 1 {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD"} {
-                if {$next ne ""} {
-                    lappend failures "chain $chain: net [$net getName] fans out to two scan inputs"
-                }
-                set next [$iterm getInst]
+        set found [scan_next_on $net]
+        set next  ""
+        if {[llength $found] > 1} {
+            lappend failures "chain $chain: net [$net getName] reaches [llength $found] scan inputs"
+        }
+        if {[llength $found] > 0} {
+            lassign [lindex $found 0] next inverted
+            if {$inverted} {
+                lappend failures "chain $chain: the link into [$next getName] is inverted"
             }
         }
         if {$next eq ""} {
@@ -77,13 +128,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             break
         }
     }
-    set out_ok 0
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-            set out_ok 1
-        }
-    }
-    if {!$out_ok} {
+    if {[lsearch -exact [scan_ports_on $net] [list "scan_out\[$chain\]" 0]] < 0} {
         lappend failures "chain $chain: does not reach scan_out\[$chain\]"
     }
     if {$last ne "" && [scan_is_sync_first $last]} {

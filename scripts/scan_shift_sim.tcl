@@ -102,8 +102,8 @@ for {set group 0} {$group < 4} {incr group} {
     }
 }
 for {set chain 0} {$chain < 16} {incr chain} {
-    if {![regexp "\\.SCD\\(scan_in\\\[$chain\\\]\\)" $text]} {
-        fail "scan_in\[$chain\] drives no SCD pin (not stitched?)"
+    if {![regexp "\\.(SCD|A)\\(scan_in\\\[$chain\\\]\\)" $text]} {
+        fail "scan_in\[$chain\] drives no SCD or buffer pin (not stitched?)"
     }
 }
 unset text
