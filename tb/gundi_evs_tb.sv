@@ -976,12 +976,59 @@ module gundi_evs_tb;
     int traffic_group_high  = 15;
     int traffic_side_group  = -1;
     int traffic_side_pct    = 0;
+    bit traffic_even        = 0;
 
     task automatic make_flow_pool(input int flows);
         add_tag_pool.delete();
         add_group_of_tag.delete();
         for (int i = 0; i < flows; i++) begin
             add_tag_pool.push_back($urandom());
+            add_group_of_tag.push_back(rand_range(traffic_group_low, traffic_group_high));
+        end
+    endtask
+
+    // A selector at or above the largest multiple of the slice count is drawn
+    // again, because the remainder would otherwise favour the low slices.
+    function automatic logic [31:0] even_tag();
+        logic [31:0] tag;
+        logic [15:0] h;
+        logic [7:0]  sel;
+        do begin
+            tag = $urandom();
+            h   = tag_fold(tag);
+            sel = h[15:8] ^ {h[0], h[7:1]};
+        end while (int'(sel) >= 256 - 256 % num_slices);
+        return tag;
+    endfunction
+
+    function automatic logic [31:0] traffic_tag();
+        return traffic_even ? even_tag() : $urandom();
+    endfunction
+
+    // Flow pool with the same number of flow contexts in every slice
+    task automatic make_even_flow_pool(input int flows);
+        int          per_slice;
+        int          slice;
+        int          pooled[MAX_SLICES];
+        bit          used[int];
+        logic [31:0] tag;
+        add_tag_pool.delete();
+        add_group_of_tag.delete();
+        per_slice = flows / num_slices;
+        if (per_slice < 1 || per_slice > SLICE_EVENTS) begin
+            fail($sformatf("a pool of %0d flows does not fit %0d slices", flows, num_slices));
+            per_slice = 1;
+        end
+        foreach (pooled[s])
+            pooled[s] = 0;
+        while (add_tag_pool.size() < per_slice * num_slices) begin
+            tag   = even_tag();
+            slice = tag_slice(tag);
+            if (pooled[slice] == per_slice || used.exists(flow_key(tag)))
+                continue;
+            used[flow_key(tag)] = 1;
+            pooled[slice]++;
+            add_tag_pool.push_back(tag);
             add_group_of_tag.push_back(rand_range(traffic_group_low, traffic_group_high));
         end
     endtask
@@ -1005,18 +1052,18 @@ module gundi_evs_tb;
                     kind = chance(50) ? 2'd2 : 2'd3;
                 else if (pick < traffic_reserved + traffic_parallel) begin
                     kind = TYPE_PARALLEL;
-                    tag  = $urandom();
+                    tag  = traffic_tag();
                 end
                 if (traffic_side_group >= 0 && chance(traffic_side_pct)) begin
                     group = traffic_side_group;
                     kind  = TYPE_PARALLEL;
-                    tag   = $urandom();
+                    tag   = traffic_tag();
                 end
                 send(PORT_PKT, tag, group, kind);
             end
             while (traffic_noc && add_queue[PORT_NOC].size() < traffic_depth) begin
                 tag = add_tag_pool[$urandom_range(add_tag_pool.size() - 1, 0)];
-                send(PORT_NOC, chance(traffic_parallel) ? $urandom() : tag,
+                send(PORT_NOC, chance(traffic_parallel) ? traffic_tag() : tag,
                      rand_range(traffic_group_low, traffic_group_high),
                      chance(traffic_parallel) ? TYPE_PARALLEL : TYPE_ATOMIC);
             end
@@ -1039,6 +1086,18 @@ module gundi_evs_tb;
         end
     endtask
 
+    bit     measuring = 0;
+    longint port_offered[2];
+    longint port_taken[2];
+
+    always @(posedge sched_clk)
+        if (measuring) begin
+            port_offered[PORT_PKT] += add_pkt_valid;
+            port_offered[PORT_NOC] += add_noc_valid;
+            port_taken[PORT_PKT]   += add_pkt_valid & add_pkt_ready;
+            port_taken[PORT_NOC]   += add_noc_valid & add_noc_ready;
+        end
+
     task automatic measure_slices(input int window, output real worst);
         longint idle_cycles;
         longint events_start;
@@ -1050,16 +1109,25 @@ module gundi_evs_tb;
         read_slice_ops(ops_start, at_start);
         idle_cycles = 0;
         events_start = model.dispatched_total;
+        port_offered = '{0, 0};
+        port_taken   = '{0, 0};
+        measuring    = 1;
         for (int i = 0; i < window; i++) begin
             sched_step();
             for (int c = 0; c < NUM_CORES; c++)
                 if (!core_holding[c] && !disp_valid[c])
                     idle_cycles++;
         end
+        measuring = 0;
         read_slice_ops(ops_end, at_end);
         $display("window: %0d events offered, cores idle %0.1f%% of the time, %0d events in the block",
                  model.dispatched_total - events_start, 100.0 * idle_cycles / (window * NUM_CORES),
                  model.outstanding());
+        $display("add ports: valid in %0.1f%% and %0.1f%% of cycles, %0.3f and %0.3f transfers a cycle",
+                 100.0 * port_offered[PORT_PKT] / window, 100.0 * port_offered[PORT_NOC] / window,
+                 real'(port_taken[PORT_PKT]) / window, real'(port_taken[PORT_NOC]) / window);
+        if (port_offered[PORT_PKT] != window || port_offered[PORT_NOC] != window)
+            fail("an add port was idle in the window, so the slices were not under sustained load");
         worst = 0.0;
         for (int s = 0; s < num_slices; s++) begin
             if (ops_end[s] <= ops_start[s]) begin
@@ -1086,6 +1154,7 @@ module gundi_evs_tb;
         int  second_pct;
         int  warm;
         int  flows;
+        int  window;
         real worst;
         logic [31:0] waits;
         for (int g = 8; g < 12; g++)
@@ -1107,6 +1176,7 @@ module gundi_evs_tb;
         second_pct  = 35;
         warm        = 1500;
         flows       = 384;
+        window      = 32000;
         traffic_noc = 1;
         void'($value$plusargs("ready=%d", ready_pct));
         void'($value$plusargs("hold_max=%d", hold_max));
@@ -1114,14 +1184,16 @@ module gundi_evs_tb;
         void'($value$plusargs("second=%d", second_pct));
         void'($value$plusargs("warm=%d", warm));
         void'($value$plusargs("flows=%d", flows));
+        void'($value$plusargs("window=%d", window));
         void'($value$plusargs("parallel=%d", traffic_parallel));
         void'($value$plusargs("noc=%d", traffic_noc));
         cores_set(CORE_RANDOM, ready_pct, 0, hold_max, add_pct);
         core_second_percent = second_pct;
-        make_flow_pool(flows);
+        traffic_even = 1;
+        make_even_flow_pool(flows);
         traffic_on = 1;
         sched_step(warm);
-        measure_slices(8000, worst);
+        measure_slices(window, worst);
         if (weight_zero_group) begin
             $display("slice cycles per operation with group 1 on two cores at weight 0: %0.2f", worst);
             if ($rtoi(worst * 100.0 + 0.5) > 200)
@@ -1133,8 +1205,9 @@ module gundi_evs_tb;
         end else begin
             $display("FIGURE slice_cycles_per_op %0.2f", worst);
         end
-        traffic_on  = 0;
-        traffic_noc = 0;
+        traffic_on   = 0;
+        traffic_noc  = 0;
+        traffic_even = 0;
         for (int c = 0; c < NUM_CORES; c++)
             core_add_percent[c] = 0;
         drain(30000);
