@@ -1050,3 +1050,41 @@ register of one group to a clock-gate enable or SRAM input of another has at
 least 10 ns of setup. Hold is closed in the shift mode across group and
 clock-gate boundaries, at both corners, and is the likeliest late failure of
 the block.
+
+
+16. Protocol models
+===================
+
+Two Murphi models were checked before the slice RTL was written. They are
+described, with what each leaves out, in the Gundi-EVS protocol models
+document, and ``make model`` runs them outside CI. The message model follows
+adds, dispatches, releases and retries at the smallest size at which they
+collide, with a scheduler reset while a core still runs an event. The
+pipeline model follows one slice edge by edge through the slot table of the
+architecture plan, section 4, with its two-deep forwarding.
+
+The models fixed the following rules, which this specification keeps.
+
+- A release acts only on an event that its core has taken. Every other
+  release is accepted, discarded and counted (section 7.2).
+- Events that the scheduler holds at a reset are lost. An event that a core
+  still runs from before the reset is outside the ownership guarantee.
+- An event entry is freed by its dispatch operation, not by its release.
+- Add order is the slice's start order, so events of one flow from the two
+  add ports are ordered as the slice starts them.
+- A waiting atomic event keeps its flow held with no holder core, and its
+  retry writes the holder core by a masked context write.
+- At most one retry per group is in flight, and a retry that finds no room
+  leaves its handle at the head of the list.
+- The interconnect reserve must cover every interconnect add that is not yet
+  dispatched. A reserve of one entry deadlocked with two cores that each
+  owed two adds (rule C4 of the interface).
+
+Each counterexample that the models gave on a planted fault (a removed
+dispatch-outstanding bit, a release acting on an untaken event, a parallel
+release sent to the slice, no reserve, either forwarding path removed, two
+retries of one group in flight) is a case of the testbench or of the slice's
+forwarding. The RTL slice differs from the modelled slot table: EVB is read
+and written on t+4 and t+5, the context is written on t+8 and three pending
+context writes are forwarded. That table was not model-checked; it rests on
+the testbench alone.
