@@ -23,7 +23,7 @@ PNR_DIR      := $(BUILD)/pnr
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 
 PHONY_STAGES := floorplan pdn pins place clock route
-.PHONY: all synth $(PHONY_STAGES) scan-sim check-chains reset-xsim ci bench early check-floorplan model signoff clean FORCE
+.PHONY: all synth $(PHONY_STAGES) scan-sim check-chains reset-xsim picture ci bench early check-floorplan model signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -110,6 +110,10 @@ check-chains: $(PNR_DIR)/4_place.odb
 # Four-state reset simulation of the RTL
 reset-xsim:
 	SIM="$(RUN_SIM)" tclsh scripts/reset_xsim.tcl -work $(BUILD)/reset_xsim
+
+# Layout picture for the README, from the placed stage
+picture: $(PNR_DIR)/4_place.odb
+	python3 scripts/layout_picture.py $(PNR_DIR)/4_place.def runs/layout_place.png 4
 
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))
