@@ -115,6 +115,40 @@ reset-xsim:
 picture: $(PNR_DIR)/4_place.odb
 	python3 scripts/layout_picture.py $(PNR_DIR)/4_place.def runs/layout_place.png 4
 
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The layout netlist is the last of the flow and is the default. Scan is
+# compared in functional mode, so its enable and the test pins are held 0.
+# The resets are named because the group clock muxes carry the functional
+# clocks only once the shift select register is cleared, and the stitcher
+# moved flops between muxes of one domain.
+include tools/equiv.mk
+.PHONY: equiv
+
+EQUIV_STAGE       ?= layout
+EQUIV_CLOCKS      := $(shell python3 -c 'import json;print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+ifeq ($(EQUIV_STAGE),synthesis)
+EQUIV_NETLIST     ?= $(NETLIST)
+EQUIV_HOLD        ?=
+EQUIV_RESET       ?=
+EQUIV_DROP_PORTS  ?=
+else
+EQUIV_NETLIST     ?= $(PNR_DIR)/4_place.v
+EQUIV_HOLD        ?= scan_en=0 test_mode=0 test_shift=0
+EQUIV_RESET       ?= sched_rst_n=0 fabric_rst_n=0 test_rst_n=0
+EQUIV_DROP_PORTS  ?= scan_out
+endif
+EQUIV_WORK        ?= $(BUILD)/equiv/$(EQUIV_STAGE)
+
+equiv: $(EQUIV_NETLIST) $(NETLIST)
+	EQUIV="$(RUN_EQUIV)" EQUIV_REF="$(RUN_EQUIV_REF)" \
+	tclsh scripts/equiv_check.tcl -netlist $(EQUIV_NETLIST) -work $(EQUIV_WORK) \
+	    -template $(EQUIV_TEMPLATE) -hints $(SYNTH_DIR)/stages -top $(TOP) \
+	    -clocks "$(EQUIV_CLOCKS)" -hold "$(EQUIV_HOLD)" -reset "$(EQUIV_RESET)" -drop "$(EQUIV_DROP_PORTS)" \
+	    -libs "$(EQUIV_LIBS)" -threads $(EQUIV_THREADS) -budget $(EQUIV_BUDGET_S) \
+	    $(RTL_FILES)
+
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))
 
