@@ -152,7 +152,7 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))
 
-ci: bench place early check-floorplan check-chains scan-sim reset-xsim
+ci: bench place early check-floorplan check-chains scan-sim reset-xsim equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff
