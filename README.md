@@ -32,9 +32,13 @@ The figures below come from the runs named in the last column.
 | 16 chains within 5 flops, groups 23 to 27%     | 1,028 to 1,029 flops, 25.0% each           | `make check-chains`, d46476c |
 | Scan shift and capture through every chain     | pass, 5 windows, test_clk stopped in each divider state | `make scan-sim`, d46476c |
 | No control output unknown after reset          | pass on the RTL                            | `make reset-xsim`, d46476c |
-| Constraints and taps (early sign-off)          | SIGNOFF PARTIAL, lock, sdc, constrained and exceptions pass | `make early`, d46476c |
+| Placed netlist equal to the RTL                | proved, scan_en and test pins held 0       | `make equiv`, d46476c |
+| Constraints and taps (early sign-off)          | PARTIAL: lock, sdc, constrained, exceptions pass | `make early`, d46476c |
+| Structure, grid, crossings on the placed DEF   | pass (trial, not a sign-off)               | run record, 2f6db08 |
+| Coverage 90% of lines and branches             | reached without the weight-0 run (open)    | run record, 1491b5e |
+| Mutants 26 of 30 and 14 of 20                  | 22 of 30 and the control bar, without the weight-0 run (open) | run record, 1491b5e |
 | First global route without overflow            | 3.1% of the die over capacity (open)       | `make place`, d46476c |
-| Hold, IR drop, DRC, LVS, full sign-off         | not run                                    | |
+| Clock tree, routing, hold, IR, DRC, LVS        | not closed (see below)                     | |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
@@ -42,7 +46,8 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   Every idle slot of a slice has no add waiting: each add port is served in
   order and stalls behind a full two-deep slice FIFO while other slices run
   dry. The weight-0 run of the testbench fails on the same bound, so the
-  mutant check cannot run yet.
+  coverage and mutant checks cannot run in CI yet. Three measured changes
+  missed the bound (run record Slice throughput).
 - The first global route has 3.1% of the die over capacity, from the request
   buses that every slice receives along the west side.
 - The locked limits set the cell ceiling at twice the planned size.
@@ -56,7 +61,8 @@ The test command, which CI runs, is
 It runs the function part of the sign-off (lock, design, testbench and
 mutants), synthesis and the layout at full size through placement, the
 early sign-off on the placed DEF, the floorplan check, the chain check, the
-scan shift simulation and the four-state reset simulation. Other targets:
+scan shift simulation, the four-state reset simulation and the proof that
+the placed netlist equals the RTL. It takes about 25 minutes. Other targets:
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
@@ -65,6 +71,7 @@ scan shift simulation and the four-state reset simulation. Other targets:
 | `make clock route`  | clock tree and routing stages                           |
 | `make model`        | the two Murphi models (outside CI, needs `rumur`)       |
 | `make picture`      | `runs/layout_place.png` from the placed DEF             |
+| `make equiv`        | equivalence of the placed netlist and the RTL           |
 
 A stage is redone when the content of its inputs changes. The block needs
 the installed `signoff` command (the project's sign-off), the IHP SG13G2 PDK
