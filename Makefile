@@ -23,7 +23,7 @@ PNR_DIR      := $(BUILD)/pnr
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 
 PHONY_STAGES := floorplan pdn pins place clock route
-.PHONY: all synth $(PHONY_STAGES) scan-sim check-chains reset-xsim picture ci bench early check-floorplan model signoff clean FORCE
+.PHONY: all synth $(PHONY_STAGES) scan-sim check-chains reset-xsim picture gds ci bench early check-floorplan model signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -98,6 +98,11 @@ check-floorplan: $(PNR_DIR)/4_place.odb
 
 $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb
 	STAGE=$* $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/netlist.tcl > $(PNR_DIR)/$*_netlist.log 2>&1 || (tail -20 $(PNR_DIR)/$*_netlist.log; exit 1)
+
+# GDS of the routed stage, cell layouts merged
+gds: $(PNR_DIR)/6_route.gds
+$(PNR_DIR)/6_route.gds: $(PNR_DIR)/6_route.odb
+	STAGE=6_route $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/gds.tcl > $(PNR_DIR)/6_route_gds.log 2>&1 || (tail -20 $(PNR_DIR)/6_route_gds.log; exit 1)
 
 # Scan shift through every chain of the stitched, placed netlist
 scan-sim: $(PNR_DIR)/4_place.v

@@ -25,11 +25,19 @@ foreach inst [[block] getInsts] {
     }
 }
 
+# Repairs as in the clock stage
 if {[info exists ::env(ECO_EDITS)]} {
     source $::env(ECO_EDITS)
 } else {
+    set sram_clock_pins [concat \
+        [get_pins -of_objects [get_cells * -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == A_CLK"] \
+        [get_pins -of_objects [get_cells * -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == B_CLK"]]
+    set_opt_config -close_reachable 1
     repair_timing -setup
-    repair_timing -hold -hold_margin 0.1
+    set_false_path -hold -from [get_ports test_mode]
+    set_clock_uncertainty -hold 0.1 $sram_clock_pins
+    repair_timing -hold -hold_margin 0.05
+    unset_clock_uncertainty -hold $sram_clock_pins
 }
 
 foreach inst $unchanged {

@@ -9,19 +9,61 @@ load_stage 5_clock 1
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# A layer adjustment of 0.3 with tracks on the cells' grid kept the
-# detailed router's run short on this kit.
-set_global_routing_layer_adjustment $signal_layers 0.3
-global_route -verbose -congestion_report_file [file join $::env(BUILD_DIR) reports route_congestion.rpt]
+# Metal2 serves the cells' pin access and Metal3 the west edge pins, so
+# both keep more tracks in reserve, as at the first global route after
+# placement.
+set_global_routing_layer_adjustment Metal2        0.65
+set_global_routing_layer_adjustment Metal3        0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+global_route -allow_congestion -verbose \
+    -congestion_report_file [file join $::env(BUILD_DIR) reports route_congestion.rpt]
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+
+set sram_clock_pins [concat \
+    [get_pins -of_objects [get_cells * -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == A_CLK"] \
+    [get_pins -of_objects [get_cells * -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == B_CLK"]]
+
+repair_design
+# Setup repair goes on past the scan_en paths that stay missed, and hold
+# repair follows the clock stage.
+set_opt_config -close_reachable 1
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+
+# test_mode is constant in every sign-off mode and changes only with the
+# clocks stopped; its removal paths would put delay cells on the reset trees.
+set_false_path -hold -from [get_ports test_mode]
+set_clock_uncertainty -hold 0.1 $sram_clock_pins
+repair_timing -hold -hold_margin 0.05
+unset_clock_uncertainty -hold $sram_clock_pins
+
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
+stage_report route_global_timing {
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    foreach corner {slow fast} {
+        report_checks -path_delay max -scene $corner -group_path_count 1 -format end
+        report_checks -path_delay min -scene $corner -group_path_count 1 -format end
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
 repair_antennas sg13g2_antennanp -ratio_margin 30
+detailed_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Fill and detailed route
@@ -30,7 +72,32 @@ repair_antennas sg13g2_antennanp -ratio_margin 30
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 
-detailed_route -output_drc [file join $::env(BUILD_DIR) reports route_drc.rpt]
-check_wiring
+# The router stops by the end time that the build may give, in seconds
+# since 1970, with its violations left.
+set route_limit {}
+if {[info exists ::env(ROUTE_DEADLINE)]} {
+    set route_limit [list -droute_time_limit [expr {max(600, $::env(ROUTE_DEADLINE) - [clock seconds])}]]
+}
+detailed_route -output_drc [file join $::env(BUILD_DIR) reports route_drc.rpt] {*}$route_limit
 
 stage_save 6_route
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_antennas
+check_wiring
+
+estimate_parasitics -global_routing
+stage_report route_timing {
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    foreach corner {slow fast} {
+        report_checks -path_delay max -scene $corner -group_path_count 1 -format end
+        report_checks -path_delay min -scene $corner -group_path_count 1 -format end
+        report_clock_skew -scenes $corner
+        report_clock_latency -scenes $corner
+    }
+}
