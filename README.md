@@ -19,7 +19,8 @@ the north-west quarter.
 ## Status
 
 The design is **not signed off**. It is placed at full size with scan
-stitched; the clock tree, routing, GDS and the whole sign-off run are open.
+stitched. A first clock tree, route and GDS were made but routing did not
+close, and the whole sign-off has not been run.
 The figures below come from the runs named in the last column.
 
 | Target (requirements)                         | Measured                                   | Run |
@@ -38,7 +39,9 @@ The figures below come from the runs named in the last column.
 | Coverage 90% of lines and branches             | reached without the weight-0 run (open)    | run record, 1491b5e |
 | Mutants 26 of 30 and 14 of 20                  | 22 of 30 and the control bar, without the weight-0 run (open) | run record, 1491b5e |
 | First global route without overflow            | 3.1% of the die over capacity (open)       | `make place`, d46476c |
-| Clock tree, routing, hold, IR, DRC, LVS        | not closed (see below)                     | |
+| Hold buffers under 2% of cell area            | 1.82% after the first route                | run record Routing, e584054 |
+| Clock tree and routing                        | tree built, SRAMs 0.74 to 1.00 ns early; routing stopped with 26,066 router violations, setup -2.6 ns (open) | run record Routing, e584054 |
+| IR drop, DRC, LVS, whole sign-off             | not run                                    | |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
@@ -49,7 +52,9 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   coverage and mutant checks cannot run in CI yet. Three measured changes
   missed the bound (run record Slice throughput).
 - The first global route has 3.1% of the die over capacity, from the request
-  buses that every slice receives along the west side.
+  buses that every slice receives along the west side and the add-port pins
+  at the notch corner; the first detailed route stopped with 26,066
+  violations and setup misses of 2.6 ns in the picker and on scan_en.
 - The locked limits set the cell ceiling at twice the planned size.
 
 ## Build and test
@@ -62,13 +67,14 @@ It runs the function part of the sign-off (lock, design, testbench and
 mutants), synthesis and the layout at full size through placement, the
 early sign-off on the placed DEF, the floorplan check, the chain check, the
 scan shift simulation, the four-state reset simulation and the proof that
-the placed netlist equals the RTL. It takes about 25 minutes. Other targets:
+the placed netlist equals the RTL. It took 19 minutes in a clean clone. Other targets:
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
 | `make synth`        | synthesis at the slow corner into `build/synth`         |
 | `make place`        | floorplan, grid, pins and placement into `build/pnr`    |
 | `make clock route`  | clock tree and routing stages                           |
+| `make gds`          | GDS of the routed stage                                 |
 | `make model`        | the two Murphi models (outside CI, needs `rumur`)       |
 | `make picture`      | `runs/layout_place.png` from the placed DEF             |
 | `make equiv`        | equivalence of the placed netlist and the RTL           |
