@@ -84,4 +84,11 @@ if {$evs_mode eq "shift"} {
     # scan enable are timed against both clocks.
     evs_port_delays sched_clk  4.0 [get_ports scan_*]
     evs_port_delays fabric_clk 4.0 [get_ports scan_*] -add_delay
+
+    # The tester times each scan pin against the clock of the registers it
+    # reaches, so a pin's delay on one clock is never a transfer to the
+    # other clock's registers. Without this the crossing bounds between the
+    # two clocks, which ignore the capture tree, judged the scan enable tree.
+    set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_*] -to [get_clocks sched_clk]
+    set_false_path -from [get_clocks sched_clk]  -through [get_ports scan_*] -to [get_clocks fabric_clk]
 }
