@@ -127,12 +127,14 @@ dict for {slice roles} $slice_srams {
 # ----------------------------------------------------------------------------
 # The west strip carries the return buses north and south to all sixteen
 # ports on Metal2 and Metal4. Two slices share one bus of 114 wires, and
-# the buses should take at most half of the strip's Metal4 tracks.
+# the buses take two thirds of the strip's Metal4 tracks. At half, the
+# first global routes left the strip's east part nearly empty while the
+# open width under the notch corner overflowed.
 set pin_halo     40.0
 set side_halo    5.0
 set return_buses [expr {($num_slices + 1) / 2}]
 set return_wires [expr {114 * $return_buses}]
-set strip_width  [expr {2 * $site_width * ceil($return_wires * 2 * $site_width / (2 * $site_width))}]
+set strip_width  [expr {2 * $site_width * ceil($return_wires * 1.5 * $site_width / (2 * $site_width))}]
 set strip_x2     [expr {$core_x1 + $strip_width}]
 set queue_x1     [snap [expr {$strip_x2 + $side_halo}] $site_width]
 set column_x2    [snap [expr {$queue_x1 + $sram_2p_width + $side_halo}] $site_width]
@@ -142,12 +144,14 @@ set column_x2    [snap [expr {$queue_x1 + $sram_2p_width + $side_halo}] $site_wi
 # the scheduler registers to all five slices come up the west open width,
 # which takes what the other two leave. The middle one lies under the notch
 # corner and takes the interconnect add pins, and the east one the slices'
-# own routes between their channels.
+# own routes between their channels. The middle one reaches about 100 um
+# west of the corner, because all routes between the ingress and the south
+# slices that do not take the west open width pass it there.
 set sram_pitch   [expr {$sram_1p_width + 2 * $side_halo}]
-set middle_width 120.0
+set middle_width 200.0
 set east_width   40.0
 set west_width   [expr {$core_x2 - $column_x2 - 3 * $sram_pitch - $middle_width - $east_width}]
-if {$west_width < $middle_width} {
+if {$west_width < 150.0} {
     error "south half leaves [format %.0f $west_width] um for the west open width"
 }
 set eva_x [snap [expr {$column_x2 + $west_width + $side_halo}] $site_width]
