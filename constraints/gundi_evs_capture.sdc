@@ -19,6 +19,7 @@ set_case_analysis 0 [get_ports test_shift]
 # The mux select register of test control is 0 while test_shift is 0, so
 # capture runs on the functional clocks at full rate.
 set_case_analysis 0 $group_mux_selects
+set_case_analysis 0 $shift_select
 
 source [file join $evs_constraints gundi_evs_ports.sdc]
 source [file join $evs_constraints gundi_evs_crossings.sdc]

@@ -54,6 +54,13 @@ if {[llength $group_mux_selects] != 8} {
     error "expected 8 group clock muxes, found [llength $group_mux_selects]"
 }
 
+# Output of the select register itself, which also holds the SRAM enables
+# off in the shift mode
+set shift_select [get_pins -of_objects [get_cells u_test.shift_sel*] -filter "direction == output"]
+if {[llength $shift_select] != 1} {
+    error "expected one shift select register output, found [llength $shift_select]"
+}
+
 # ----------------------------------------------------------------------------
 # Margins
 # ----------------------------------------------------------------------------

@@ -21,6 +21,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The group clock muxes are selected by a register of test control, which
 # stays 0 while test_shift is 0, so they pass the functional clocks.
 set_case_analysis 0 $group_mux_selects
+set_case_analysis 0 $shift_select
 
 source [file join $evs_constraints gundi_evs_ports.sdc]
 source [file join $evs_constraints gundi_evs_crossings.sdc]

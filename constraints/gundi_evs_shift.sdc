@@ -21,6 +21,7 @@ set_case_analysis 1 [get_ports scan_en]
 # The mux select register of test control is 1 for as long as the groups
 # shift, so every register runs on the shift clock of its group.
 set_case_analysis 1 $group_mux_selects
+set_case_analysis 1 $shift_select
 
 source [file join $evs_constraints gundi_evs_ports.sdc]
 source [file join $evs_constraints gundi_evs_crossings.sdc]

@@ -35,6 +35,7 @@ if {[info exists ::env(ECO_EDITS)]} {
     set_opt_config -close_reachable 1
     repair_timing -setup
     set_false_path -hold -from [get_ports test_mode]
+    set_false_path -hold -from [get_cells u_test.shift_sel*]
     set_clock_uncertainty -hold 0.1 $sram_clock_pins
     repair_timing -hold -hold_margin 0.05
     unset_clock_uncertainty -hold $sram_clock_pins

@@ -37,6 +37,11 @@ repair_timing -setup
 # test_mode is constant in every sign-off mode and changes only with the
 # clocks stopped; its removal paths would put delay cells on the reset trees.
 set_false_path -hold -from [get_ports test_mode]
+# The shift select register is constant in every sign-off mode as well, and
+# changes only while all four shift clocks are low (the scan shift
+# simulation covers the mode change). Its paths into the SRAM enables would
+# otherwise take 4 ns of delay cells against the shift clocks.
+set_false_path -hold -from [get_cells u_test.shift_sel*]
 set_clock_uncertainty -hold 0.1 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clock_pins
