@@ -54,3 +54,43 @@ about 15 wires a slice; this RTL change has not been made. Hold at
 placement (-0.62 ns) is on SRAM data and mask pins, which the early SRAM
 clock of the clock tree covers. Placed cells: 97,873, cell area
 1.75 mm2, utilization over the L 64.3% after repair.
+
+4. Open width under the notch corner
+====================================
+
+The placement of commit ``d46476c`` overflowed most at the notch corner
+and at the west mouths of the two south channels. A cut along the
+notch's south edge showed why: every route between the north-west
+quarter and the south half has only three ways across, the west strip,
+the west open width and the part of the middle open width that lies west
+of the corner, which was 22 um wide. The SRAMs block Metal1 to Metal4,
+so nothing crosses over the slice 3 row.
+
+Six placements were made from commit ``db9dbb3`` on (rows ``fp_*`` of
+``runs.csv``; the first two still with the old scan enable constraint).
+Figures are from the first global route after placement.
+
+=============================  ===========  ==============  =============  =========
+Placement                      Over 100%    Edges short     Worst spot     WNS (ns)
+=============================  ===========  ==============  =============  =========
+``d46476c``                    3.1%         6,144           293%           -0.09
+Add FIFOs fenced, middle       5.6%         15,415          301%           -1.71
+Add FIFOs fenced, west end     4.9%         11,250          347%           -0.75
+Middle open width 200 um       2.1%         523             210%           -0.40
+Same, FIFOs fenced             2.3%         3,597           175%           -0.55
+Same, port fence at 50%        2.6%         1,117           236%           -0.17
+Same, add pins at 2x pitch     2.5%         1,855           245%           -2.58
+=============================  ===========  ==============  =============  =========
+
+Fencing the south slices' add FIFOs in their channels took the
+traffic off the west mouths but crowded the fences and the north-west
+open width, and gave more overflow in all. The return buses were found
+to use little of the west strip's east part, so the strip now gives them
+two thirds of its Metal4 tracks instead of half, and the 82 um go to the
+middle open width, which now reaches about 100 um west of the corner
+(commit ``ae0f2ef``). That placement has a quarter of the gcell edges
+short of free tracks of any other. Its WNS of -0.40 ns is a reset
+recovery path with ideal clocks, which the clock tree covers. A denser
+port fence and wider pin pitches on the notch edges gave more overflow
+and were not taken; the wider pitches also lengthened the add-port
+input paths.
