@@ -399,9 +399,14 @@ therefore starts its rotation at core 0, as slice 0 does. With
 ``ignore_limit`` set by the starvation guard the limit is replaced by 128.
 
 The depth of this slice's own enqueue still in flight is not yet in the depth
-vector, so the picker adds it (``own_pending``). The pick is registered twice:
-``start`` and the group are sampled at edge k+1, and the result is valid in
-cycle k+2. The comparison of 16 depths and the depth update of the chosen core
+vector, so the picker adds it (``own_pending``). The pick is registered twice.
+With ``start`` in cycle k, the picker registers at edge k+1 the eligibility of
+every core and the order of each pair of cores within each set of four (cores
+0 to 3, 4 to 7, 8 to 11 and 12 to 15), by depth and then by distance from the
+start core. In cycle k+1 it takes the least of each set and then the least of
+the four, and the result is valid in cycle k+2. The group, ``ignore_limit``,
+the configuration, the depths and ``own_pending`` are therefore read in cycle
+k only. The comparison of 16 depths and the depth update of the chosen core
 both close in these two cycles.
 
 The picker reads the depths in cycle t+2 and the enqueue is granted in cycle
