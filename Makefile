@@ -21,9 +21,12 @@ FLOW_FILES   := $(wildcard flow/lib/*.tcl flow/gundi_evs/*.tcl scripts/scan_comm
 SYNTH_DIR    := $(BUILD)/synth
 PNR_DIR      := $(BUILD)/pnr
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
+# Stage that sign-off reads, and the parasitics an ECO round starts from
+FINAL_STAGE  ?= 6_route
+SPEF_DIR     ?= $(BUILD)/signoff/full/parasitics
 
 PHONY_STAGES := floorplan pdn pins place clock route
-.PHONY: all synth $(PHONY_STAGES) scan-sim check-chains reset-xsim picture gds ci bench early check-floorplan model signoff clean FORCE
+.PHONY: all synth $(PHONY_STAGES) final scan-sim check-chains reset-xsim picture gds ci bench early check-floorplan model signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -99,10 +102,21 @@ check-floorplan: $(PNR_DIR)/4_place.odb
 $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb
 	STAGE=$* $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/netlist.tcl > $(PNR_DIR)/$*_netlist.log 2>&1 || (tail -20 $(PNR_DIR)/$*_netlist.log; exit 1)
 
-# GDS of the routed stage, cell layouts merged
-gds: $(PNR_DIR)/6_route.gds
-$(PNR_DIR)/6_route.gds: $(PNR_DIR)/6_route.odb
-	STAGE=6_route $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/gds.tcl > $(PNR_DIR)/6_route_gds.log 2>&1 || (tail -20 $(PNR_DIR)/6_route_gds.log; exit 1)
+# GDS of a routed stage, cell layouts merged
+gds: $(PNR_DIR)/$(FINAL_STAGE).gds
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb
+	STAGE=$* $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/gds.tcl > $(PNR_DIR)/$*_gds.log 2>&1 || (tail -20 $(PNR_DIR)/$*_gds.log; exit 1)
+
+# ECO round on the routed stage, with the parasitics of a sign-off run
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/6_route.odb
+	SPEF_DIR=$(abspath $(SPEF_DIR)) $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/eco.tcl > $(PNR_DIR)/7_eco.log 2>&1 || (tail -30 $(PNR_DIR)/7_eco.log; exit 1)
+
+# The stage that sign-off reads
+final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
+$(PNR_DIR)/final.def: $(PNR_DIR)/$(FINAL_STAGE).odb
+	cp $(PNR_DIR)/$(FINAL_STAGE).def $@
+$(PNR_DIR)/final.gds: $(PNR_DIR)/$(FINAL_STAGE).gds
+	cp $< $@
 
 # Scan shift through every chain of the stitched, placed netlist
 scan-sim: $(PNR_DIR)/4_place.v

@@ -56,7 +56,8 @@ proc sram_clock_buffer {name master input x y} {
     $inst setLocation [um $x] [um $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create [block] $name]
+    # A net named as its driver stops the netlist readers of sign-off.
+    set output [odb::dbNet_create [block] ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     lappend ::hand_clock_cells $name
