@@ -168,6 +168,35 @@ equiv: $(EQUIV_NETLIST) $(NETLIST)
 	    -libs "$(EQUIV_LIBS)" -threads $(EQUIV_THREADS) -budget $(EQUIV_BUDGET_S) \
 	    $(RTL_FILES)
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off of the final stage, then the project's own checks of
+# what it does not measure: hold-buffer area, utilization over the L, and
+# static drop in the shift mode and at 1.25 times the workload's power,
+# which the functional check takes from the sign-off run's power table.
+OWN_POWER ?= $(BUILD)/signoff/full/power/instances.tsv
+OWN_ENV    = STAGE=$(FINAL_STAGE) SPEF=$(wildcard $(abspath $(SPEF_DIR))/typ_*.spef) $(PNR_ENV)
+.PHONY: own-checks check-hold-area check-utilization check-ir-shift check-ir-func
+
+signoff: final
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full
+	$(MAKE) own-checks
+
+own-checks: check-hold-area check-utilization check-ir-shift check-ir-func
+
+check-hold-area: $(PNR_DIR)/$(FINAL_STAGE).odb
+	$(OWN_ENV) $(RUN_PNR) scripts/check_hold_area.tcl > $(PNR_DIR)/check_hold_area.log 2>&1 || (tail -20 $(PNR_DIR)/check_hold_area.log; exit 1)
+	grep -E "^hold_area|^HOLD" $(PNR_DIR)/check_hold_area.log
+
+check-utilization: $(PNR_DIR)/$(FINAL_STAGE).odb
+	$(OWN_ENV) $(RUN_PNR) scripts/check_utilization.tcl > $(PNR_DIR)/check_utilization.log 2>&1 || (tail -5 $(PNR_DIR)/check_utilization.log; exit 1)
+	grep -E "^utilization|^UTIL" $(PNR_DIR)/check_utilization.log
+
+check-ir-%: $(PNR_DIR)/$(FINAL_STAGE).odb
+	IR_MODE=$* IR_POWER=$(if $(filter func,$*),$(abspath $(OWN_POWER))) $(OWN_ENV) $(RUN_PNR) scripts/check_ir_drop.tcl > $(PNR_DIR)/check_ir_$*.log 2>&1 || (grep -E "^ir_|IR DROP|FAIL" $(PNR_DIR)/check_ir_$*.log; exit 1)
+	grep -E "^ir_|^IR DROP" $(PNR_DIR)/check_ir_$*.log
+
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))
 

@@ -34,8 +34,8 @@ their select held at 1, and sched_clk and fabric_clk are held at 0. The
 power engine at first propagated the divider outputs and the shift select
 register as data, which priced the group trees at 2.5 times the shift
 clock (1.2e8 transitions per second at a mux output, against 5e7), so
-the mux inputs are set. The sources are the five TopMetal2 taps per rail of the sign-off
-configuration, each a square of its strap's width (8 um).
+the mux inputs are set. The sources are the five TopMetal2 taps per rail
+of the sign-off configuration, each a square of its strap's width (8 um).
 
 2. Results
 ==========
@@ -48,7 +48,8 @@ Check                  Figure                                        Verdict
 Hold buffers           3,453 cells, 34,762 of 1,923,021 um2, 1.808%  pass
 Shift IR drop          66.9 mW, VDD 5.42 mV (0.452%),                pass
                        VSS 5.33 mV (0.444%)
-Functional IR drop     no workload power table (see below)           not judged
+Functional IR drop     264.1 mW, VDD 17.83 mV (1.486%),              pass
+                       VSS 18.76 mV (1.564%)
 Utilization            66.8% routed, 64.3% placed, 62.0% start       reported
 =====================  ============================================  ==========
 
@@ -59,19 +60,17 @@ and 23 SRAMs (2,711,700 um2) over an L of 6,938,355 um2. The database keeps
 the core only as its bounding box, so the L is taken from the die outline,
 moved in by the core margins.
 
-Sign-off's power check could not give the workload's instance powers. On
-the routed DEF its netlist reader stopped with::
+The functional check took the instance powers of a trial sign-off power
+run (211.3 mW on the workload, 100% of 382,836 pins annotated) and scaled
+each by 1.25. On the routed DEF itself that run stopped in its netlist
+reader with::
 
     ERROR: Cannot add cell `\sram_clock_0_slice0_1' because a signal with
     the same name was already created
 
-The SRAM clock spine buffers of the clock stage have output nets of their
-own names. A second trial run was started on a DEF copy with those 65 nets
-renamed. To exercise the functional check until that table exists, a
-stand-in table was written in the sign-off table's format from the
-functional constraints at the default activity (174.1 mW). At 1.25 times
-(217.6 mW) it gave VDD 16.20 mV (1.350%) and VSS 17.83 mV (1.486%). This
-is no workload figure.
+The SRAM clock spine buffers of the clock stage drive nets of their own
+names. The run was therefore repeated on a scratch copy of the DEF with
+those 65 nets renamed, which leaves every instance name as it is.
 
 3. Bad inputs
 =============
@@ -87,17 +86,18 @@ Hold buffers           1,000 more hold-named sg13g2_dlygate4sd3  ``4453 cells 51
 Shift IR drop          TopMetal2 straps without a tap removed,   ``VDD drop 29.17 mV 2.431 %``              1
                        TopMetal1 straps narrowed to 1 um         ``VSS drop 27.45 mV 2.287 %``
                        (``thin_grid.tcl``, ``TM1_WIDTH=1``)
-Functional IR drop     the same grid, stand-in table             ``VDD drop 85.62 mV 7.135 %``              1
-                                                                 ``VSS drop 82.17 mV 6.847 %``
+Functional IR drop     the same grid, the workload table         ``VDD drop 89.00 mV 7.417 %``              1
+                                                                 ``VSS drop 84.95 mV 7.079 %``
 Functional IR drop     no power table and no activity file       ``needs IR_POWER ... or IR_ACTIVITY``      1
 Functional IR drop     activity file that annotates no pin       ``0 of 382836 pins ... under 95%``         1
-Utilization            placement report cut after its first      ``has no line 'utilization over the L'``   1
-                       line (``place_utilization_truncated.rpt``)
+Utilization            placement report cut after one line       ``has no line 'utilization over the L'``   1
+                       (``place_utilization_truncated.rpt``)
 =====================  ========================================  =========================================  ====
 
 Removing every fourth or every second TopMetal1 strap with its via stacks
-cut rail segments between the SRAMs off the grid, and the solver stopped
-with PSM-0069, which the check also reports as a failure.
+cut rail segments between the SRAMs off the grid, and the grid solver
+stopped on the unconnected segments, which the check also reports as a
+failure.
 
 4. Not checked
 ==============
