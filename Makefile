@@ -91,7 +91,7 @@ $(PNR_DIR)/%.odb:
 # Checks
 # ----------------------------------------------------------------------------
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/4_place.def --out $(BUILD)/signoff/early
