@@ -90,6 +90,21 @@ R15  Full slices deadlock with cores that add        high      A separate interc
      comes to free an entry                                    interconnect adds undispatched at a time        release
 ===  ==============================================  ========  ==============================================  ==========================================
 
+The throughput runs of the RTL later showed the case of the following
+table, which the plan does not cover.
+
+===  ==============================================  ========  ==============================================  ==========================================
+ID   Failing case                                    Severity  Fix                                             Covered by
+===  ==============================================  ========  ==============================================  ==========================================
+R16  Under the sustained workload one slice is       medium    None in the RTL. Port buffer entries that       ``+test=workload`` and
+     busy with releases, dispatches and retries                pass each other, urgent adds for a FIFO that    ``+test=weight0``, listed in
+     while its two-deep add FIFOs are full. Each               holds back its port and deeper add FIFOs        ``signoff/pending`` with the figure
+     port's head waits for that slice, the other               reach 2.01 to 2.25. Each slice still gets the
+     slices run out of adds and idle in 14% of                 same share of each in-order port, so the slice
+     their slots, and the slowest reaches 2.32                 with the most work per event paces all of
+     cycles per operation against 2.00                         them (the run record Slice throughput)
+===  ==============================================  ========  ==============================================  ==========================================
+
 
 2. Cases checked without a fault
 ================================

@@ -645,17 +645,29 @@ never changes on an edge of the clock that samples it.
 9.2 Throughput
 --------------
 
-Each slice completes one add, release, dispatch or retry every two cycles,
-which is 64 million operations a second at 128 MHz. An atomic event costs its
-slice three operations and a parallel event two, so five slices carry up to
-107 million atomic or 160 million parallel events a second, against the 256
-million a second that the two add ports can take. The slices are the limit of
-the design by a factor of about 2.4, and the add FIFOs and skid buffers absorb
-only short bursts. A core whose queue holds a handle is offered its next event
-12 or 13 cycles after its release: the dequeue is decided in the cycle after
-the release edge, and the dispatch then takes the path of section 9.1 from the
-request on. With short work times sixteen cores therefore take events faster
-than five slices deliver them.
+Each slice can complete one add, release, dispatch or retry every two
+cycles, which is 64 million operations a second at 128 MHz. An atomic event
+costs its slice three operations and a parallel event two, so five slices
+carry up to 107 million atomic or 160 million parallel events a second,
+against the 256 million a second that the two add ports can take. The slices
+are the limit of the design by a factor of about 2.4, and the add FIFOs and
+skid buffers absorb only short bursts. A core whose queue holds a handle is
+offered its next event 12 or 13 cycles after its release: the dequeue is
+decided in the cycle after the release edge, and the dispatch then takes the
+path of section 9.1 from the request on. With short work times sixteen cores
+therefore take events faster than five slices deliver them.
+
+The add ports are served in order and the tag hash spreads their events
+evenly, so over a long run every slice receives the same share of each
+port. Under sustained load the slice that needs the most operations per
+event therefore paces both ports, and the other slices leave slots unused.
+The work per event is not equal, because three slices start on one parity
+and two on the other, and the enqueues of the larger set meet more often in
+the queue grant (section 7.1), so that more of them are denied and retried.
+A dispatch request also waits for its slice behind the other classes, which
+lengthens the loop of a core from release to its next offer beyond the 12 or
+13 cycles above. Under the testbench's sustained workload the slowest slice
+therefore stays below its full rate (the run record Slice throughput).
 
 
 10. Clocking
