@@ -74,7 +74,9 @@
       "+test=ahb",
       "+test=resets",
       "+test=reset_min +verilator+rand+reset+2",
-      "+test=full"
+      "+test=full",
+      "+test=retry",
+      "+test=shift"
     ]
   },
   "spec": "doc/specification.rst",

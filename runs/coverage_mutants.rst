@@ -34,3 +34,52 @@ Survivor                                                      Test that would ca
 ``evs_slice``: init_count bit 7 inverted                       none from the ports: initialization still
                                                                writes every entry
 ============================================================  ===============================================
+
+4. Runs for the survivors
+=========================
+
+Two runs were added to the testbench for the survivors above:
+``+test=retry`` (fifteen groups waiting at weight 0 in each slice, the
+starvation guard's sixteenth depth fall, and the round-robin order of
+the retries) and ``+test=shift`` (two shift entries and exits on an idle
+block with test_shift high for four and six test_clk edges, then every
+register, counter and port checked and traffic run on every slice). The
+shift runs hold scan_en low, because with it high every register takes
+scan_in and the state that the run checks afterwards would be gone. The
+checks were run again in a scratch copy whose design description leaves
+out run test=weight0, on the RTL of commit ``db9dbb3`` (the picker of
+commit ``7ab1c56`` gives the same bench results). These are not sign-off
+results.
+
+======================  =============  =============
+Check                   Before         After
+======================  =============  =============
+Mutants, all modules    22 of 30       26 of 30
+Mutants, control logic  18 of 20       19 of 20
+Lines                   99.80%         99.80%
+Branches                99.43%         99.72%
+======================  =============  =============
+
+Both mutant bars are met on the default draw. With the draw of seed 2,
+run once as a review, 23 of 30 and 15 of 20 were caught, both under the
+bars. The survivors of the default draw and why no test catches them:
+
+==========================================================  =================================================
+Survivor                                                    Reason
+==========================================================  =================================================
+``evs_ingress``: entry_1 data without reset                 the entry is read only while its valid flag is set
+``evs_slice``: init_count bit 7 inverted                    initialization still writes every entry, with
+                                                            correct links, and ends on the same edge
+``evs_slice``: a_aged without reset                         reloaded in the first slot after reset and read
+                                                            only with retry flags that are reset
+``evs_sram_2p256x16``: sram_off ignored on the read enable  the enable is low on an idle block, and the
+                                                            specification gives no outcome for a shift
+                                                            entered with traffic in flight
+``evs_slice``: one retry_above bit inverted                 changes only where the first retry round after a
+                                                            reset starts, which the specification leaves open
+==========================================================  =================================================
+
+The testbench also found that with five slices the tag hash reaches only
+384 of the 512 contexts of slice 0; its tag helper for a given slice can
+then return a tag of another slice. The new runs pick tags by slice with
+a helper of their own. This is listed as open in the README.

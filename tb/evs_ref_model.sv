@@ -35,6 +35,10 @@ package evs_ref_pkg;
     localparam int L_FABRIC_EXIT      = 3;
     localparam int W_READ             = 0;
     localparam int W_COUNTER          = 6;
+    localparam int L_SHIFT_STOP       = 8;
+
+    // Depth falls after which a waiting group picks with the limit set aside
+    localparam int GUARD_FALLS = 16;
 
     // Minimum reset lengths in cycles of the named clocks
     localparam int SCHED_RESET_CYCLES  = 4;

@@ -25,16 +25,29 @@ module gundi_evs_tb;
     logic fabric_rst_n = 1'b0;
     logic test_rst_n   = 1'b0;
 
+    // The tester stops the functional clocks low around a shift. A stopped
+    // clock skips its rising edges and keeps its phase.
+    bit   sched_clock_on  = 1'b1;
+    bit   fabric_clock_on = 1'b1;
+
     // The three clocks start at unrelated phases, since they are asynchronous
     initial begin
         void'($value$plusargs("period_ns=%f", sched_period_ns));
         #0.37;
-        forever #(sched_period_ns / 2.0) sched_clk = ~sched_clk;
+        forever begin
+            #(sched_period_ns / 2.0);
+            if (sched_clk || sched_clock_on)
+                sched_clk = ~sched_clk;
+        end
     end
 
     initial begin
         #2.91;
-        forever #(FABRIC_PERIOD_NS / 2.0) fabric_clk = ~fabric_clk;
+        forever begin
+            #(FABRIC_PERIOD_NS / 2.0);
+            if (fabric_clk || fabric_clock_on)
+                fabric_clk = ~fabric_clk;
+        end
     end
 
     initial begin
@@ -180,6 +193,7 @@ module gundi_evs_tb;
     } add_item_t;
 
     add_item_t add_queue[2][$];
+    int        event_group[int unsigned];
     int        add_gap_percent[2]  = '{0, 0};
     longint    add_accepted[2]     = '{0, 0};
     longint    add_last_cycle[2]   = '{0, 0};
@@ -206,6 +220,7 @@ module gundi_evs_tb;
         add_item_t item;
         item.ev    = make_event(tag, group, kind, port);
         item.owner = owner;
+        event_group[item.ev.id] = group;
         add_queue[port].push_back(item);
     endtask
 
@@ -291,6 +306,13 @@ module gundi_evs_tb;
     longint      core_rel_busy_max = 0;
     int          core_releases[NUM_CORES];
     bit          core_inject_release[NUM_CORES];
+    int unsigned core_offered[NUM_CORES][$];
+
+    // A slice starts on edges of one parity and an event is offered a fixed
+    // number of edges after its dispatch starts, so every offer of a slice
+    // falls on one parity of the scheduler clock until the next reset.
+    bit          parity_on = 1'b0;
+    int          offer_parity[MAX_SLICES];
     logic [31:0] add_tag_pool[$];
     int          add_group_of_tag[$];
 
@@ -382,6 +404,8 @@ module gundi_evs_tb;
                     if (core_holding[c] && !core_stale_hold[c])
                         fail($sformatf("core %0d: event offered while the core holds one", c));
                     model.offer(c, data, cycle);
+                    core_offered[c].push_back(word_id(data[63:0]));
+                    check_offer_parity(data[95:64], c);
                 end
             end
             last_valid = valid;
@@ -428,6 +452,17 @@ module gundi_evs_tb;
         end
     endtask
 
+    function automatic void check_offer_parity(input logic [31:0] tag, input int c);
+        int slice;
+        if (!parity_on)
+            return;
+        slice = tag_slice(tag);
+        if (offer_parity[slice] < 0)
+            offer_parity[slice] = int'(cycle % 2);
+        else if (offer_parity[slice] != int'(cycle % 2))
+            fail($sformatf("slice %0d event offered to core %0d on the other clock parity", slice, c));
+    endfunction
+
     function automatic bit core_event_atomic(input int c);
         return model.core_event[c].kind == TYPE_ATOMIC;
     endfunction
@@ -453,6 +488,9 @@ module gundi_evs_tb;
     bit     init_checked    = 1'b0;
     bit     init_release_seen = 1'b0;
 
+    // With test_mode at 1 the reset pins bypass their synchronizers
+    int     bypass_edges    = 0;
+
     initial begin : sched_port_monitor
         bit was_low;
         was_low = 1;
@@ -475,9 +513,9 @@ module gundi_evs_tb;
                 if (sched_in_init) begin
                     if (!init_release_seen && rel_ready != 0) begin
                         init_release_seen = 1;
-                        if (rel_ready != 16'hffff || cycle - sched_high_edge + 1 != L_RELEASE_READY)
+                        if (rel_ready != 16'hffff || cycle - sched_high_edge + 1 != L_RELEASE_READY - bypass_edges)
                             fail($sformatf("rel_ready %h rose at edge %0d after the reset, specified %0d",
-                                           rel_ready, cycle - sched_high_edge + 1, L_RELEASE_READY));
+                                           rel_ready, cycle - sched_high_edge + 1, L_RELEASE_READY - bypass_edges));
                     end
                     if (add_pkt_ready || add_noc_ready) begin
                         sched_in_init     = 0;
@@ -485,9 +523,9 @@ module gundi_evs_tb;
                         init_measured     = cycle - sched_high_edge + 1;
                         if (!(add_pkt_ready && add_noc_ready))
                             fail("add ports did not leave initialization together");
-                        if (init_measured != L_INIT)
+                        if (init_measured != L_INIT - bypass_edges)
                             fail($sformatf("add ports ready at edge %0d after the reset, specified %0d",
-                                           init_measured, L_INIT));
+                                           init_measured, L_INIT - bypass_edges));
                         init_checked = 1;
                     end
                     if (disp_valid != 0)
@@ -522,6 +560,8 @@ module gundi_evs_tb;
         sched_rst_n = 1'b0;
         judge       = 1;
         sched_epoch++;
+        foreach (offer_parity[i])
+            offer_parity[i] = -1;
         model.sched_reset(cycle);
         stale_at_reset = 0;
         for (int c = 0; c < NUM_CORES; c++)
@@ -940,6 +980,9 @@ module gundi_evs_tb;
         wait_init();
         wait_active_settled();
         detect_slices();
+        foreach (offer_parity[i])
+            offer_parity[i] = -1;
+        parity_on = 1;
     endtask
 
     // One parallel event each with selector 2, 3 and 4 shows which slices
@@ -2019,6 +2062,348 @@ module gundi_evs_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: starvation guard count and retry order
+    // ------------------------------------------------------------------------
+    // A tag of the given slice, from the contexts at and after a start
+    function automatic logic [31:0] tag_in_slice(input int slice, input int start);
+        logic [31:0] tag;
+        for (int i = 0; i < SLICE_EVENTS; i++) begin
+            tag = tag_for(slice, (start + i) % SLICE_EVENTS, 0, 16'(start));
+            if (tag_slice(tag) == slice)
+                return tag;
+        end
+        return tag;
+    endfunction
+
+    // Retries started by a slice, as its operation count less the adds,
+    // atomic releases and dispatches of the model
+    task automatic read_retries(input int slice, output longint retries);
+        logic [31:0] data;
+        read_counter(REG_SLICE_OP_COUNT + 12'(4 * slice), data);
+        retries = longint'(data) - longint'(model.slice_op_floor(slice));
+    endtask
+
+    // Exactly one depth fall: one event through the empty queue of an idle core
+    task automatic depth_fall_once(input int group, input int core);
+        int unsigned id;
+        int          offered_core;
+        longint      at;
+        id = next_id;
+        send(PORT_PKT, $urandom(), group, TYPE_PARALLEL);
+        wait_offer(id, offered_core, at);
+        if (offered_core != core)
+            fail($sformatf("group %0d event offered to core %0d outside its mask", group, offered_core));
+        wait_released(offered_core);
+        sched_step(4);
+    endtask
+
+    // The core holds one event and its queue fills to the limit of weight 0
+    task automatic hold_and_fill(input int core, input int group, input int depth);
+        int unsigned id;
+        int          offered_core;
+        longint      at;
+        core_hold_forever[core] = 1;
+        id = next_id;
+        send(PORT_PKT, $urandom(), group, TYPE_PARALLEL);
+        wait_offer(id, offered_core, at);
+        sched_step(4);
+        if (!core_holding[core])
+            fail($sformatf("core %0d did not take the event that it should hold", core));
+        for (int i = 0; i < depth; i++)
+            send(PORT_PKT, $urandom(), group, TYPE_PARALLEL);
+        sched_step(80);
+    endtask
+
+    // Every group but one waits in the slice at weight 0 on one full core,
+    // and the last group makes depth falls on another core. Each waiting
+    // group is retried after exactly 16 falls, and each retry that sets the
+    // limit aside starts its count again. The retries are seen in the
+    // slice's operation count.
+    task automatic guard_count(input int slice, input int faller, input int handles);
+        int     core;
+        int     other_core;
+        int     first;
+        longint base;
+        longint retries;
+        longint expected;
+        core       = (5 * slice + 2) % NUM_CORES;
+        other_core = (core + 8) % NUM_CORES;
+        first      = (faller + 1) % NUM_GROUPS;
+        for (int g = 0; g < NUM_GROUPS; g++)
+            set_mask(g, 16'(1) << (g == faller ? other_core : core));
+        wait_active_settled();
+        hold_and_fill(core, first, 8);
+        for (int g = 0; g < NUM_GROUPS; g++)
+            if (g != faller)
+                set_weight(g, 4'd0);
+        wait_active_settled();
+
+        read_retries(slice, base);
+        for (int i = 0; i < handles; i++)
+            for (int g = 0; g < NUM_GROUPS; g++)
+                if (g != faller)
+                    send(PORT_PKT, tag_in_slice(slice, 16 * i + g), g, TYPE_PARALLEL);
+        sched_step(120);
+        for (int handle = 0; handle < handles; handle++)
+            for (int fall = 1; fall <= GUARD_FALLS; fall++) begin
+                depth_fall_once(faller, other_core);
+                if (fall < GUARD_FALLS - 1)
+                    continue;
+                sched_step(60);
+                read_retries(slice, retries);
+                expected = (NUM_GROUPS - 1) * (handle + (fall == GUARD_FALLS));
+                if (retries - base != expected)
+                    fail($sformatf("slice %0d: %0d retries after %0d depth falls for handle %0d of each group, expected %0d",
+                                   slice, retries - base, fall, handle, expected));
+            end
+        $display("slice %0d: %0d groups retried after every %0d depth falls", slice, NUM_GROUPS - 1, GUARD_FALLS);
+
+        core_hold_forever[core] = 0;
+        drain();
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+            set_mask(g, 16'h0);
+            set_weight(g, WEIGHT_RESET);
+        end
+        wait_active_settled();
+    endtask
+
+    // Groups 2 to 15 wait in one slice on a full core. A retry of group 2
+    // alone sets the round-robin pointer, and the copy after a fabric reset
+    // then gives every group room at once. The handles are picked onto the
+    // idle cores in turn, so walking the cores from the one that got group 3
+    // must give groups 3 to 15 in order.
+    task automatic retry_order(input int slice);
+        int          core;
+        int          first;
+        int          walk;
+        int          expected;
+        int          got[NUM_CORES];
+        int unsigned id;
+        logic [31:0] waits_before;
+        logic [31:0] waits_after;
+        core = (3 * slice + 5) % NUM_CORES;
+        set_mask(1, 16'(1) << core);
+        for (int g = 2; g < NUM_GROUPS; g++) begin
+            set_mask(g, 16'(1) << core);
+            set_weight(g, 4'd0);
+        end
+        wait_active_settled();
+
+        // every core takes one group 0 event and holds it, so no queue drains
+        for (int c = 0; c < NUM_CORES; c++)
+            core_hold_forever[c] = 1;
+        for (int c = 0; c < NUM_CORES; c++) begin
+            send(PORT_PKT, tag_in_slice(slice, 300 + c), 0, c == 0 ? TYPE_ATOMIC : TYPE_PARALLEL);
+            sched_step(30);
+        end
+        sched_step(30);
+        for (int c = 0; c < NUM_CORES; c++)
+            if (!core_holding[c])
+                fail($sformatf("retry order, slice %0d: core %0d holds no event", slice, c));
+        if (model.outstanding() != 0)
+            fail($sformatf("retry order, slice %0d: %0d events queued before the fill", slice, model.outstanding()));
+        for (int i = 0; i < 8; i++)
+            send(PORT_PKT, $urandom(), 1, TYPE_PARALLEL);
+        sched_step(80);
+
+        read_counter(REG_WAIT_COUNT, waits_before);
+        for (int g = 2; g < NUM_GROUPS; g++)
+            send(g % 2, tag_in_slice(slice, 340 + g), g, TYPE_PARALLEL);
+        sched_step(100);
+        read_counter(REG_WAIT_COUNT, waits_after);
+        if (waits_after - waits_before != NUM_GROUPS - 2)
+            fail($sformatf("retry order, slice %0d: %0d handles waited, expected %0d",
+                           slice, waits_after - waits_before, NUM_GROUPS - 2));
+
+        set_weight(2, WEIGHT_RESET);
+        wait_active_settled();
+        sched_step(40);
+        fabric_reset_pulse();
+
+        // Adds to the held flow join its pending list without a pick. They
+        // take turns with the retries, so that the order is also kept with
+        // other operations between the retries.
+        for (int i = 0; i < 60; i++)
+            send(PORT_PKT, tag_in_slice(slice, 300), 0, TYPE_ATOMIC);
+        fabric_step(L_FABRIC_EXIT);
+        wait_active_settled();
+        sched_step(150);
+
+        // release every core and note the group of its next event
+        for (int c = 0; c < NUM_CORES; c++) begin
+            core_offered[c].delete();
+            core_hold_forever[c] = 0;
+        end
+        drain();
+        first = -1;
+        for (int c = 0; c < NUM_CORES; c++) begin
+            got[c] = -1;
+            foreach (core_offered[c][i]) begin
+                id = core_offered[c][i];
+                if (event_group.exists(id) && event_group[id] >= 3)
+                    got[c] = event_group[id];
+            end
+            if (got[c] == 3)
+                first = c;
+        end
+        if (first < 0) begin
+            fail($sformatf("retry order, slice %0d: no core got the group 3 handle", slice));
+            return;
+        end
+        walk = first;
+        for (expected = 3; expected < NUM_GROUPS; expected++) begin
+            if (got[walk] != expected) begin
+                fail($sformatf("retry order, slice %0d: core %0d got group %0d, expected %0d in round-robin order",
+                               slice, walk, got[walk], expected));
+                break;
+            end
+            walk = (walk + 1) % NUM_CORES;
+            if (walk == core)
+                walk = (walk + 1) % NUM_CORES;
+        end
+        $display("slice %0d: groups 3 to %0d retried in order onto cores from %0d", slice, NUM_GROUPS - 1, first);
+    endtask
+
+    task automatic test_retry();
+        cores_set(CORE_EAGER, 100, 0, 2, 0);
+        for (int s = 0; s < num_slices; s++) begin
+            guard_count(s, NUM_GROUPS - 1 - s, 2);
+            guard_count(s, s, 1);
+        end
+        for (int s = 0; s < num_slices; s++)
+            retry_order(s);
+        check_counters();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: shift entry and exit
+    // ------------------------------------------------------------------------
+    // Enters and leaves the shift mode in the order of the interface, with
+    // test_shift sampled high at the given number of test_clk edges, and
+    // restarts the functional clocks once the muxes are sure to have
+    // switched back. scan_en stays low, so that the scan flops of the
+    // stitched netlist take their functional next state on the shift edges
+    // as the RTL does, and the run holds on both.
+    task automatic shift_pass(input int high_edges);
+        sched_clock_on  = 1'b0;
+        fabric_clock_on = 1'b0;
+        wait (!sched_clk && !fabric_clk);
+        @(posedge test_clk);
+        #(DRIVE_NS);
+        test_mode = 1'b1;
+        @(posedge test_clk);
+        #(DRIVE_NS);
+        test_shift = 1'b1;
+        repeat (high_edges) @(posedge test_clk);
+        #(DRIVE_NS);
+        test_shift = 1'b0;
+
+        // the first edge that samples test_shift low, then L_SHIFT_STOP more
+        repeat (L_SHIFT_STOP + 1) @(posedge test_clk);
+        #(DRIVE_NS);
+        test_mode = 1'b0;
+        @(posedge test_clk);
+        #(DRIVE_NS);
+        sched_clock_on  = 1'b1;
+        fabric_clock_on = 1'b1;
+    endtask
+
+    // An idle block takes each shift edge as an idle cycle of its group.
+    // Every group gets the same number of edges, which keeps the issue
+    // phases of the slices that share a return bus opposite, so the block
+    // must go on as before the shift.
+    task automatic test_shift_modes();
+        logic [31:0] data;
+        logic [15:0] masks[NUM_GROUPS];
+        logic [3:0]  weights[NUM_GROUPS];
+        int          waits;
+        int          high_edges;
+
+        cores_set(CORE_RANDOM, 80, 0, 6, 10);
+        make_even_flow_pool(160);
+        traffic_even = 1;
+        for (int g = 0; g < NUM_GROUPS; g += 4)
+            set_mask(g, 16'h5555 << (g / 4));
+        set_weight(3, 4'd6);
+        set_weight(7, 4'd1);
+        wait_active_settled();
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+            masks[g]   = model.mask_fabric[g];
+            weights[g] = model.weight_fabric[g];
+        end
+
+        // one pass that gives every group one shift edge, and one that gives two
+        for (int pass = 0; pass < 2; pass++) begin
+            traffic_on = 1;
+            sched_step(600);
+            traffic_on = 0;
+            drain();
+            check_counters();
+            high_edges = pass == 0 ? 4 : 6;
+            shift_pass(high_edges);
+            $display("shift pass %0d done at cycle %0d", pass, cycle);
+
+            // each group's flops took floor((c-2)/4)+1 edges with sched_clk stopped
+            foreach (offer_parity[i])
+                if (offer_parity[i] >= 0)
+                    offer_parity[i] ^= ((high_edges - 2) / 4 + 1) % 2;
+
+            // ports and registers as before the shift
+            sched_step();
+            if (!add_pkt_ready || !add_noc_ready || rel_ready != 16'hffff || disp_valid != 0)
+                fail($sformatf("ports changed across the shift (add ready %b %b, rel_ready %h, disp_valid %h)",
+                               add_pkt_ready, add_noc_ready, rel_ready, disp_valid));
+            read_status(data);
+            if (data != 32'h1)
+                fail($sformatf("STATUS read %h after the shift, expected ACTIVE only", data));
+            for (int g = 0; g < NUM_GROUPS; g++) begin
+                read_expect(REG_GROUP_MASK + 12'(4 * g), {16'h0, masks[g]},
+                            $sformatf("GROUP_MASK[%0d] after the shift", g));
+                read_expect(REG_GROUP_WEIGHT + 12'(4 * g), {28'h0, weights[g]},
+                            $sformatf("GROUP_WEIGHT[%0d] after the shift", g));
+            end
+            check_counters();
+
+            // traffic through every slice and return bus
+            traffic_on = 1;
+            sched_step(1500);
+            traffic_on = 0;
+            drain();
+            check_counters();
+        end
+
+        // In the capture mode the resets act and end at their pins, so the
+        // ports are ready two edges earlier.
+        @(posedge test_clk);
+        #(DRIVE_NS);
+        test_mode    = 1'b1;
+        bypass_edges = 2;
+        sched_step(4);
+        sched_reset_pulse();
+        sched_step(2);
+        wait_init();
+        wait_active_settled();
+        fabric_reset_pulse();
+        fabric_step(L_FABRIC_EXIT);
+        wait_active_settled();
+        read_expect(REG_GROUP_MASK, 32'h0, "GROUP_MASK[0] after the fabric reset in the capture mode");
+        traffic_on = 1;
+        sched_step(600);
+        traffic_on = 0;
+        drain();
+        check_stale_released();
+        check_counters();
+        @(posedge test_clk);
+        #(DRIVE_NS);
+        test_mode    = 1'b0;
+        bypass_edges = 0;
+        traffic_even = 0;
+        ahb_read(REG_ID, data, waits);
+        if (data != ID_VALUE)
+            fail($sformatf("ID read %h after the shift passes", data));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Watchdog
     // ------------------------------------------------------------------------
     initial begin : watchdog
@@ -2082,6 +2467,8 @@ module gundi_evs_tb;
             "resets":    test_resets();
             "reset_min": test_reset_min();
             "full":      test_full();
+            "shift":     test_shift_modes();
+            "retry":     test_retry();
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
 
