@@ -119,5 +119,5 @@ reason = "the counter value is held until the acknowledge toggle has been synchr
 
 [[crossing]]
 scheme = "static"
-from   = ["test_rst_n", "u_test.shift_sel"]
-reason = "test_rst_n is released, and shift_sel changes, only while the functional clocks are stopped and the divider is idle, as the interface's test section requires"
+from   = ["test_rst_n"]
+reason = "test_rst_n is released only while the functional clocks are stopped and the divider is idle, as the interface's test section requires; the shift select register is held constant in each mode by the constraints"
