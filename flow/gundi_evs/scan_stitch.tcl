@@ -76,6 +76,32 @@ dict for {domain nets} $mux_net_of {
     }
 }
 
+# A register that drives an SRAM pin stays on its SRAM's group clock, so
+# that the SRAM's own spine and the register share one mux.
+proc scan_unit_feeds_sram {iterm} {
+    set inst  [$iterm getInst]
+    set flops [list $inst]
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        set flops {}
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            lappend flops [$load getInst]
+        }
+    }
+    foreach flop $flops {
+        foreach output [$flop getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach sink [[$output getNet] getITerms] {
+                if {[[[$sink getInst] getMaster] isBlock]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 set total  [expr {[dict get $count_of 0] + [dict get $count_of 1] + [dict get $count_of 2] + [dict get $count_of 3]}]
 set target [expr {$total / 4}]
 set moved  0
@@ -101,7 +127,7 @@ for {set round 0} {$round < 64} {incr round} {
     foreach item [lsort -real -index 0 $ranked] {
         set unit [lindex $item 1]
         lassign $unit iterm count x y domain
-        if {$need > 0 && $count <= $need} {
+        if {$need > 0 && $count <= $need && ![scan_unit_feeds_sram $iterm]} {
             $iterm disconnect
             $iterm connect [dict get $mux_net_of $domain $small]
             dict incr count_of $large [expr {-$count}]
