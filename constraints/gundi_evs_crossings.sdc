@@ -36,15 +36,3 @@ set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks fabric_clk] -to [ge
 set_false_path -hold -from [get_clocks sched_clk]  -to [get_clocks fabric_clk]
 # No hold check from fabric to scheduler
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks sched_clk]
-
-# ----------------------------------------------------------------------------
-# Test and scheduler clocks
-# ----------------------------------------------------------------------------
-# The SRAM enable block of test control changes only while the scheduler
-# clock is stopped for a mode change. Bounded by one scheduler period, with
-# no hold check between the asynchronous clocks.
-
-# Test control to scheduler, one scheduler period
-set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks sched_clk]
-# No hold check from test control to scheduler
-set_false_path -hold -from [get_clocks test_clk] -to [get_clocks sched_clk]

@@ -27,3 +27,11 @@ source [file join $evs_constraints gundi_evs_crossings.sdc]
 # Its paths through the reset bypass get two scheduler periods in the
 # layout instead of the one period of a clock crossing.
 set_max_delay 15.625 -ignore_clock_latency -from [get_ports test_mode]
+
+# The shift select register of test control, which also turns the SRAM
+# enables off, is constant in every sign-off mode. The layout leaves it
+# free, and it changes only while the scheduler clock is stopped for a mode
+# change, so its paths into the scheduler get one scheduler period and no
+# hold check.
+set_max_delay 7.8125 -ignore_clock_latency -from [get_clocks test_clk] -to [get_clocks sched_clk]
+set_false_path -hold -from [get_clocks test_clk] -to [get_clocks sched_clk]

@@ -86,9 +86,10 @@ if {$evs_mode eq "shift"} {
     evs_port_delays fabric_clk 4.0 [get_ports scan_*] -add_delay
 
     # The tester times each scan pin against the clock of the registers it
-    # reaches, so a pin's delay on one clock is never a transfer to the
-    # other clock's registers. Without this the crossing bounds between the
-    # two clocks, which ignore the capture tree, judged the scan enable tree.
-    set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_*] -to [get_clocks sched_clk]
-    set_false_path -from [get_clocks sched_clk]  -through [get_ports scan_*] -to [get_clocks fabric_clk]
+    # reaches, so a pin's delay on one clock is no transfer to the other
+    # clock's registers. Those pairings keep a bound of two scheduler
+    # periods, as test_mode has, because the one-period crossing bounds,
+    # which ignore the capture tree, would judge the scan enable tree.
+    set_max_delay 15.625 -ignore_clock_latency -from [get_clocks fabric_clk] -through [get_ports scan_*] -to [get_clocks sched_clk]
+    set_max_delay 15.625 -ignore_clock_latency -from [get_clocks sched_clk]  -through [get_ports scan_*] -to [get_clocks fabric_clk]
 }
