@@ -23,10 +23,10 @@ PNR_DIR      := $(BUILD)/pnr
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 # Stage that sign-off reads, and the parasitics an ECO round starts from
 FINAL_STAGE  ?= 6_route
-SPEF_DIR     ?= $(BUILD)/signoff/full/parasitics
+SPEF_DIR     ?= $(BUILD)/signoff/layout/parasitics
 
 PHONY_STAGES := floorplan pdn pins place clock route
-.PHONY: all synth $(PHONY_STAGES) final scan-sim check-chains reset-xsim picture gds ci bench early check-floorplan model signoff clean FORCE
+.PHONY: all synth $(PHONY_STAGES) final layout-check scan-sim check-chains reset-xsim picture gds ci bench early check-floorplan model signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -62,7 +62,11 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and saves its own, so a
 # run restarts from the stage whose inputs changed.
+# A route budget in seconds, where one is given, stops the router with its
+# violations left; CI gives one, so that its run has an end.
+ROUTE_BUDGET_S ?=
 PNR_ENV = BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) \
+          $(if $(ROUTE_BUDGET_S),ROUTE_DEADLINE=$$(( $$(date +%s) + $(ROUTE_BUDGET_S) ))) \
           POST_FLOORPLAN_TCL=$(abspath flow/gundi_evs/scan_swap.tcl) \
           POST_GLOBAL_PLACE_TCL=$(abspath flow/gundi_evs/scan_stitch.tcl)
 
@@ -95,6 +99,12 @@ bench:
 
 early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/4_place.def --out $(BUILD)/signoff/early
+
+# The routed design's structure, grid, routing, constraints and slack, the
+# part of the sign-off that CI runs on the final stage
+LAYOUT_CHECKS := lock,design,structure,macros,grid,routing,slack,clocks,sdc,constrained,exceptions
+layout-check: final
+	signoff run signoff/$(TOP).toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
 
 check-floorplan: $(PNR_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py $(PNR_DIR)/4_place.def
@@ -152,6 +162,11 @@ EQUIV_NETLIST     ?= $(NETLIST)
 EQUIV_HOLD        ?=
 EQUIV_RESET       ?=
 EQUIV_DROP_PORTS  ?=
+else ifeq ($(EQUIV_STAGE),final)
+EQUIV_NETLIST     ?= $(PNR_DIR)/$(FINAL_STAGE).v
+EQUIV_HOLD        ?= scan_en=0 test_mode=0 test_shift=0
+EQUIV_RESET       ?= sched_rst_n=0 fabric_rst_n=0 test_rst_n=0
+EQUIV_DROP_PORTS  ?= scan_out
 else
 EQUIV_NETLIST     ?= $(PNR_DIR)/4_place.v
 EQUIV_HOLD        ?= scan_en=0 test_mode=0 test_shift=0
@@ -181,7 +196,7 @@ OWN_ENV    = STAGE=$(FINAL_STAGE) SPEF=$(wildcard $(abspath $(SPEF_DIR))/typ_*.s
 
 signoff: final
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/full
-	$(MAKE) own-checks
+	$(MAKE) own-checks SPEF_DIR=$(BUILD)/signoff/full/parasitics
 
 own-checks: check-hold-area check-utilization check-ir-shift check-ir-func
 
@@ -200,7 +215,20 @@ check-ir-%: $(PNR_DIR)/$(FINAL_STAGE).odb
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))
 
-ci: bench place early check-floorplan check-chains scan-sim reset-xsim equiv
+# CI runs the function sign-off, the layout at full size to the routed
+# final stage with the checks that need no workload power, and the proof
+# that the final netlist equals the RTL. Its router has an hour.
+CI_ROUTE_BUDGET_S ?= 3600
+# An own check that misses passes CI only where signoff/pending lists it
+# as a project row own:NAME with its figure and cause.
+listed = (grep -q '^own:$(1) ' signoff/pending && echo "$(1): missed, listed in signoff/pending")
+
+ci: bench place early check-floorplan check-chains scan-sim reset-xsim
+	$(MAKE) route ROUTE_BUDGET_S=$(CI_ROUTE_BUDGET_S)
+	$(MAKE) layout-check
+	$(MAKE) check-hold-area || $(call listed,hold_area)
+	$(MAKE) check-utilization check-ir-shift
+	$(MAKE) equiv EQUIV_STAGE=final
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff
