@@ -34,6 +34,30 @@ proc top_layer_of {sbox} {
     return [[$via getTopLayer] getName]
 }
 
+# Cuts of a net whose centre lies in one of the removed straps, optionally
+# only those whose top layer is the given one
+proc remove_cuts {net removed {top_layer ""}} {
+    set cuts 0
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || ($top_layer ne "" && [top_layer_of $sbox] ne $top_layer)} {
+                continue
+            }
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            foreach strap $removed {
+                lassign $strap x1 y1 x2 y2
+                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+                    odb::dbSBox_destroy $sbox
+                    incr cuts
+                    break
+                }
+            }
+        }
+    }
+    return $cuts
+}
+
 foreach net_name {VDD VSS} {
     if {![regexp -line "^\\s*sources\\.$net_name\\s*=\\s*(\\\[.*\\\])\\s*$" $text -> list_text]} {
         error "no sources.$net_name in $::env(CONFIG)"
@@ -66,24 +90,7 @@ foreach net_name {VDD VSS} {
         }
     }
 
-    set cuts 0
-    foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-            if {![$sbox isVia] || [top_layer_of $sbox] ne "TopMetal2"} {
-                continue
-            }
-            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-            foreach strap $removed {
-                lassign $strap x1 y1 x2 y2
-                if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-                    odb::dbSBox_destroy $sbox
-                    incr cuts
-                    break
-                }
-            }
-        }
-    }
+    set cuts [remove_cuts $net $removed TopMetal2]
     puts "$net_name: kept $kept TopMetal2 straps, removed [llength $removed] and $cuts TopVia2 cuts"
 
     set keep_every [expr {[info exists ::env(TM1_KEEP)] ? $::env(TM1_KEEP) : 1}]
@@ -123,26 +130,7 @@ foreach net_name {VDD VSS} {
             odb::dbSBox_destroy $sbox
         }
     }
-    set cuts 0
-    if {[llength $removed]} {
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                if {![$sbox isVia]} {
-                    continue
-                }
-                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
-                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
-                foreach strap $removed {
-                    lassign $strap x1 y1 x2 y2
-                    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-                        odb::dbSBox_destroy $sbox
-                        incr cuts
-                        break
-                    }
-                }
-            }
-        }
-    }
+    set cuts [remove_cuts $net $removed]
     puts "$net_name: kept [expr {[llength $straps] - [llength $removed]}] of [llength $straps] TopMetal1 straps, removed $cuts cuts under them"
 }
 
