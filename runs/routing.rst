@@ -61,3 +61,66 @@ picker's first stage, put scan_en on its own virtual clock in the
 constraints, and route again only once global routing has no overflow.
 Antenna and wiring checks after this route (531 net violations, 93 wiring
 faults) lie mostly in the unfinished regions and were not judged.
+
+4. Second routing run
+=====================
+
+The second run took the floorplan of commit ``ae0f2ef`` (middle open width
+of 200 um) and the split core pick of commit ``7ab1c56`` through the
+scripts of commit ``00e6a19``: synthesis, placement, clock tree, repair,
+global and detailed routing and the GDS (rows ``place_second``,
+``clock_second`` and ``route_second`` of ``runs.csv``). Two copies of the
+route stage ran from the same clock stage, one with the router stopped
+after 51 minutes, the other without a limit, which the router ended
+itself after 2 h 26 min because the count fell too slowly. Both took the
+same path, pass for pass, as the router is deterministic at a fixed
+thread count. The whole sign-off (run record Sign-off) ran on the first,
+because the second ended too late for it.
+
+===========================  ==============  ============  ====================
+Point                        Setup (ns)      Hold (ns)     Router violations
+===========================  ==============  ============  ====================
+Placement, ideal clocks      -2.41 (reset)   -0.61         1.8% of the die over
+                                                           100%, 304 edges short
+After the clock tree         +0.07           +0.05
+After repair, global route   -1.04           +0.07
+After 51 min of routing      -1.22           +0.05         11,540
+After 2 h 26 min             -1.22           +0.05         3,000
+===========================  ==============  ============  ====================
+
+The setup figures of the layout stages are the flow's own, with its
+estimated parasitics; the sign-off figures are in the run record Sign-off.
+The first detailed passes went 173,583, 129,442, 51,816, 29,846, 16,016,
+11,967 and 6,366 violations, against 134,724 to 26,066 in the first run,
+and the count then fell by about 200 an iteration. The longer route left
+592 nets over the antenna ratio and 62 wiring faults.
+
+In the 51-minute route, half of the violations left lie within 200 um of the notch corner and a
+fifth at the west open width by channel B, at the latitude of the notch.
+Most of their nets are slice SRAM data inputs (eva_din) and add-path
+registers (a_word): the placer strings the add FIFOs of slices 0 to 3 and
+the registers behind them from the ingress band down to the slices, so
+that their wires cross the latitude of the notch where only the west
+strip, the west open width and 97 um of the middle open width pass
+Metal2 and Metal4 between the halves.
+
+Hold repair added 1,420 cells in the clock stage and 3,650 after global
+routing, in all 5,338 cells and 72,685 um2, 3.70% of the cell area
+against the 2% limit (``check_hold_area.tcl``). Of the cells, 1,560 end at
+SRAM data and address pins and about 1,800 at functional data pins of
+scan flops. At the clock stage, with placement parasitics, no hold path
+missed; after global routing 1,058 endpoints missed, the worst by 1.65 ns
+at an SRAM data pin. The SRAM clock spines, whose buffers stand 600 um
+apart, are slower on global routes than the placement estimate held them,
+and the scan stitcher had moved SRAM data registers onto other group
+clocks to balance the groups, so that their clocks no longer come from
+the SRAM's own mux.
+
+5. Next
+=======
+
+Keep the registers that drive SRAM pins on their SRAM's group clock in
+the stitcher, shorten the SRAM clock spines' steps and time them on
+global routes before the repair, and place the add FIFOs of the south
+slices and their slices' add registers south of the notch's latitude, so
+that only the two port buses cross it.

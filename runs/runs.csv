@@ -11,3 +11,10 @@ fp_middle_200,ae0f2ef,NUM_SLICES=5,placement,-0.40,-17.10,-0.61,2.1% of die abov
 fp_middle_200_fifo,ae0f2ef+variant,NUM_SLICES=5,placement,-0.55,-5.45,-0.62,2.3% of die above 100% (100228; 3597 edges short),,99833,1774881,same with the FIFO fence; not taken
 fp_middle_200_fence50,ae0f2ef+variant,NUM_SLICES=5,placement,-0.17,-1.97,-0.61,2.6% of die above 100% (103976; 1117 edges short),,99120,1764491,port fence at 50% density; not taken
 fp_middle_200_pins,ae0f2ef+variant,NUM_SLICES=5,placement,-2.58,-7.36,-0.62,2.5% of die above 100% (103008; 1855 edges short),,98586,1763350,port fence at 50% and add pins at twice the pitch; not taken
+place_second,00e6a19,NUM_SLICES=5,placement,-2.41,-18.60,-0.63,1.8% of die above 100% (304 edges short),,,,split picker; worst path picker first stage with ideal clocks
+clock_second,00e6a19,NUM_SLICES=5,clock tree,0.07,0.00,0.05,,,,,1420 hold cells (1.02%)
+route_second_51min,00e6a19,NUM_SLICES=5,detailed route (51 min limit),-1.22,-21.85,0.05,,11540,109274,1962711,antenna 596 nets; whole sign-off run on this one
+route_second,00e6a19,NUM_SLICES=5,detailed route (stopped itself),-1.22,-21.85,0.05,,3000,109274,1962711,2 h 26 min; antenna 592 nets; hold cells 5338 (3.70%)
+signoff_second,1eb60a4 (layout 00e6a19),NUM_SLICES=5,whole sign-off,-1.96,-125.8,pass,,11540,,,FAIL; setup func -1.96 ns; recovery -1.15 ns; IR 1.16%; see runs/signoff.rst
+stitch_sram_gr,941fc42,NUM_SLICES=5,global route after repair,-1.52,-5.26,0.07,2% of die above 100%,,107276,1924714,SRAM registers kept on their group; 3901 hold cells (2.43%)
+stitch_sram_spine300_gr,941fc42+variant,NUM_SLICES=5,global route after repair,-0.39,-5.91,0.07,,,107948,1924157,also SRAM spine step 300 um; 3896 hold cells (2.30%); not taken

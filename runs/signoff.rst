@@ -1,0 +1,88 @@
+=========================
+Whole sign-off, first run
+=========================
+
+1. Run
+======
+
+The whole sign-off (``signoff run signoff/gundi_evs.toml``, signoff 1.6d)
+ran once on the second routing run's layout of commit ``00e6a19``, the
+copy whose router was stopped after 51 minutes with 11,540 violations
+(run record Routing, section 4), with the configuration, constraints and
+testbench of commit ``1eb60a4``. It was not run with ``--record``, so
+``runs/signoff.csv`` has not been written yet. Every check but DRC had ended after 70 minutes; the kit's DRC deck was
+still running when this record was written, so the run has no verdict
+line yet. Fourteen checks passed, ten failed and three are open.
+
+The following table gives every check, with the items that failed and
+their cause. ``signoff_excerpts.txt`` holds the lines of the report.
+
+=============  ===========  ======================================================
+Check          Result       Items and cause
+=============  ===========  ======================================================
+lock, design   pass
+size           pass         70,167 cells by sign-off's count, of 210,000 allowed
+placement      pass
+structure      pass         26 unread AHB inputs, listed
+grid, macros   pass
+crossings      pass         12 of 12
+equiv, rtl     pass         the routed netlist is proved equal to the synthesized
+                            one and to the RTL
+corners, sdc   pass
+power          pass         workload of test=workload on the routed netlist
+ir             pass         13.9 mV (1.16%) on VDD at the workload, limit 1.6%
+bench          open         run test=weight0, throughput 2.29 against 2.00
+coverage       open         needs every run to pass
+mutants        open         needs every run to pass
+gatesim        fail         only test=weight0, on both netlists, same bound
+slack          fail         setup -1.96 ns in the functional and capture modes,
+                            recovery -1.15 ns; hold passes in every mode and corner
+electrical     fail         32 slew and 19 capacitance misses, worst the select
+                            and output of group clock mux 0
+clocks         fail         port registers' clock 0.72 ns (functional) and 0.78 ns
+                            (capture) from the mean, against 0.5
+routing        fail         router violations and one open net
+parasitics     fail         the open net
+antenna        fail         585 nets over the ratio, worst about 335 against 200
+lvs            fail         the router's shorts and the open net
+drc            not ended    the kit's deck was still running
+constrained    fail         scan pins' pairings across sched_clk and fabric_clk
+                            cut by false paths (fixed in ``997cd4d``)
+exceptions     fail         the test_clk to sched_clk bound matched nothing
+                            (fixed in ``997cd4d``)
+=============  ===========  ======================================================
+
+The constraints of commit ``997cd4d`` bound the scan pins' pairings
+across the two clocks at two scheduler periods and move the test_clk
+bound to the layout's constraints. An early sign-off on the placed DEF
+with them passed sdc, constrained (26 of 26) and exceptions (3 of 3); the
+routed layout has not been signed off with them.
+
+2. Own checks
+=============
+
+The project's own checks ran on the same layout, with the typical
+parasitics and the instance powers of this run.
+
+======================  =============================================  ======
+Check                   Figure                                         Result
+======================  =============================================  ======
+Hold buffers            5,338 cells, 72,685 um2, 3.70% of 1,962,711    miss
+Utilization over the L  67.0% routed, 64.3% placed, 61.9% at the start  report
+Shift drop              VDD 6.03 mV (0.50%), VSS 5.13 mV (0.43%)        pass
+Drop at 1.25 times      VDD 21.96 mV (1.83%), VSS 18.23 mV (1.52%)      pass
+the workload
+======================  =============================================  ======
+
+The design is one flat level, so sign-off's timing is already flat.
+
+3. RTL freeze
+=============
+
+The RTL is frozen at commit ``7ab1c56``, from which the second routing run
+and this sign-off were built: the split core pick was the last change
+that a report called for (the first clock tree's setup misses). The
+throughput miss and the gate-level weight-0 runs would need an RTL change;
+any such change needs a reason from a report, a review or a failing test.
+Coverage runs in CI with the function sign-off, and stays open there for
+as long as run test=weight0 misses its bound.

@@ -6,56 +6,90 @@ keeps them in per-flow pending lists in five scheduling slices, and hands
 each flow's events one at a time to the least-loaded eligible core of
 sixteen, so that no two cores ever work on one atomic flow at once. An
 AHB-Lite slave on the fabric clock sets core masks and group weights and
-reads the counters. The block is one flat level of about 98,000 placed
-cells and 23 SRAMs on an L-shaped outline.
+reads the counters. The block is one flat level of about 109,000 routed
+cells and 23 SRAMs on an L-shaped outline of 3497.28 x 2698.92 um.
 
-![Placed layout](runs/layout_place.png)
+![Routed layout](runs/layout_route.png)
 
-The picture is the placed design of commit `d46476c` (`make picture`): the
+The picture is the routed design of the second routing run, from the RTL
+and scripts of commit `00e6a19` (run record Routing, section 4): the
 dispatch ports in the west strip, the queue SRAM column beside them, four
-slices in two pairs of SRAM rows in the south half and the fifth slice in
-the north-west quarter.
+slices in two pairs of SRAM rows in the south half, the fifth slice and
+the ingress in the north-west quarter, and the 200 um open width under
+the notch corner.
 
 ## Status
 
-The design is **not signed off**. It is placed at full size with scan
-stitched. A first clock tree, route and GDS were made but routing did not
-close, and the whole sign-off has not been run.
-The figures below come from the runs named in the last column.
+The design is **not signed off**. It is routed at full size with scan
+stitched and has been through the whole sign-off once, which found the
+misses listed below. The RTL is frozen at commit `7ab1c56`.
+Each figure names the run and the commit it comes from.
 
-| Target (requirements)                         | Measured                                   | Run |
-|-----------------------------------------------|--------------------------------------------|-----|
-| About 105,000 cells, `NUM_SLICES` 2 to 5       | 97,873 placed cells at 5 slices (76,218 synthesized) | `make place`, d46476c |
-| Utilization 62% over the L                     | 61.9% sized, 64.3% placed after repair     | `make place`, d46476c |
-| 128 MHz at slow corner, placed WNS >= -0.39 ns | -0.09 ns (TNS -0.97 ns), ideal clocks      | `make place`, d46476c |
-| Release to queue write at most 8 cycles        | 8                                          | `signoff --only bench`, d46476c |
-| One slice operation every 2 cycles             | 2.32 cycles (open)                         | `signoff --only bench`, d46476c |
-| 16 chains within 5 flops, groups 23 to 27%     | 1,028 to 1,029 flops, 25.0% each           | `make check-chains`, d46476c |
-| Scan shift and capture through every chain     | pass, 5 windows, test_clk stopped in each divider state | `make scan-sim`, d46476c |
-| No control output unknown after reset          | pass on the RTL                            | `make reset-xsim`, d46476c |
-| Placed netlist equal to the RTL                | proved, scan_en and test pins held 0       | `make equiv`, d46476c |
-| Constraints and taps (early sign-off)          | PARTIAL: lock, sdc, constrained, exceptions pass | `make early`, d46476c |
-| Structure, grid, crossings on the placed DEF   | pass (trial, not a sign-off)               | run record, 2f6db08 |
-| Coverage 90% of lines and branches             | reached without the weight-0 run (open)    | run record, 1491b5e |
-| Mutants 26 of 30 and 14 of 20                  | 22 of 30 and the control bar, without the weight-0 run (open) | run record, 1491b5e |
-| First global route without overflow            | 3.1% of the die over capacity (open)       | `make place`, d46476c |
-| Hold buffers under 2% of cell area            | 1.82% after the first route                | run record Routing, e584054 |
-| Clock tree and routing                        | tree built, SRAMs 0.74 to 1.00 ns early; routing stopped with 26,066 router violations, setup -2.6 ns (open) | run record Routing, e584054 |
-| IR drop, DRC, LVS, whole sign-off             | not run                                    | |
+| Target (requirements)                          | Measured                                                   | Run |
+|------------------------------------------------|------------------------------------------------------------|-----|
+| About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,937 synthesized at 5 slices, 109,274 routed             | second routing run, 00e6a19 |
+| Utilization 62% over the L                      | 61.9% sized, 64.3% placed, 67.0% routed                    | `check_utilization.tcl`, 00e6a19 |
+| Placed WNS within 5% of the period (-0.39 ns)   | -2.41 ns at placement with ideal clocks (picker first stage); +0.07 ns after the clock tree | second routing run, 00e6a19 |
+| 128 MHz at the slow corner, routed              | setup -1.96 ns (407 endpoints), recovery -1.15 ns (open)   | whole sign-off, 00e6a19 layout |
+| Hold closed in shift and functional modes       | pass in every mode at every corner                         | whole sign-off, 00e6a19 layout |
+| Hold buffers under 2% of cell area              | 3.70%, 5,338 cells (open); 2.43% on global routes with the stitcher of 941fc42 | `check_hold_area.tcl`, run record Routing |
+| Static drop at the workload (1.6%)              | 13.9 mV, 1.16%                                             | whole sign-off, 00e6a19 layout |
+| Functional drop at 1.25x the workload (2%)      | VDD 21.96 mV (1.83%), VSS 18.23 mV (1.52%)                 | `check_ir_drop.tcl`, 00e6a19 layout |
+| Shift drop, four groups at 50% toggle (2%)      | VDD 6.03 mV (0.50%), VSS 5.13 mV (0.43%)                   | `check_ir_drop.tcl`, 00e6a19 layout |
+| Detailed routing with no violation              | 3,000 left after 2 h 26 min, one open net (open)           | second routing run, 00e6a19 |
+| Antenna, DRC, LVS                               | 585 nets over the antenna ratio; LVS fails on the router's shorts and one open net; the kit's DRC deck had not finished when this was written (run record Sign-off) | whole sign-off, 00e6a19 layout |
+| Release to queue write at most 8 cycles         | 8                                                          | sign-off bench, 1eb60a4 |
+| One slice operation every 2 cycles              | 2.32 cycles (open, four attempts, best 2.13)               | sign-off bench, 1eb60a4 |
+| Bench on the gate netlists                      | every run passes on the synthesized and the routed netlist but test=weight0 | whole sign-off, 00e6a19 layout |
+| 16 chains within 5 flops, groups 23 to 27%      | 1,058 to 1,059 flops, 25.0% each                           | second routing run, 00e6a19 |
+| Routed netlist equal to the RTL                 | proved (equiv and rtl checks of the sign-off)              | whole sign-off, 00e6a19 layout |
+| Coverage 90% of lines and branches              | 99.8% and 99.7% without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
+| Mutants 26 of 30 and 14 of 20                   | 26 of 30 and 19 of 20 without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
+| Whole sign-off                                  | not signed off: 14 checks pass, 10 fail, 3 open, DRC unfinished | run record Sign-off |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
-- The sustained workload gives 2.32 slice cycles per operation against 2.00.
-  Every idle slot of a slice has no add waiting: each add port is served in
-  order and stalls behind a full two-deep slice FIFO while other slices run
-  dry. The weight-0 run of the testbench fails on the same bound, so the
-  coverage and mutant checks cannot run in CI yet. Three measured changes
-  missed the bound (run record Slice throughput).
-- The first global route has 3.1% of the die over capacity, from the request
-  buses that every slice receives along the west side and the add-port pins
-  at the notch corner; the first detailed route stopped with 26,066
-  violations and setup misses of 2.6 ns in the picker and on scan_en.
-- The locked limits set the cell ceiling at twice the planned size.
+- The slice throughput is 2.32 cycles per operation against 2.00. Both
+  add ports are served in order and the hash spreads tags evenly, so the
+  slice with the most work per event paces all five, and the others idle
+  in about 14% of their slots. Four measured changes missed the bound
+  (best 2.13 on the bench seed, run record Slice throughput). The weight-0
+  run fails on the same bound, in RTL and gate-level simulation, which
+  keeps coverage and the mutants open in sign-off.
+- Routing does not close. Half of the 3,000 violations left lie within
+  200 um of the notch corner, where the add FIFOs of slices 0 to 3 and
+  their add registers are strung from the ingress band across the notch's
+  latitude. The antenna, LVS and parasitics misses and most setup misses
+  follow from the unfinished route (run record Routing).
+- Hold buffers take 3.70% of the cell area against 2%. The scan stitcher
+  had moved SRAM data registers onto other groups' clocks, and the SRAM
+  clock spines are slower on global routes than estimated. The stitcher
+  now keeps those registers in place (commit `941fc42`), which gave 2.43%
+  on global routes; the layout has not been routed with it yet.
+- Clock arrival at the port registers spreads 0.72 ns (functional) and
+  0.78 ns (capture) from the mean against 0.5 ns, and the group clock mux
+  0 select and output break the slew and capacitance limits.
+- With five slices the tag hash reaches only 384 of the 512 contexts of
+  slice 0, which the testbench found; the specification does not state it.
+- The locked limits set the cell ceiling at twice the planned size
+  (`limits_cells` in `signoff/pending`).
+
+## RTL freeze
+
+The RTL is frozen at commit `7ab1c56`, the split core pick, which the
+first clock tree's setup misses called for. The routed design of the
+second run is built from it. A later RTL change needs a reason from a
+report, a review or a failing test. Coverage reaches the 90% bars for
+lines and branches only in a scratch run without run test=weight0
+(99.8% and 99.7%, run record Coverage and mutants); with that run in,
+sign-off leaves coverage open, because the run fails its throughput
+bound.
+
+From the frozen netlist (1,364,674 um2 of cells, 245,975 um2 more for
+the scan flops and 2,711,700 um2 of SRAMs), 62% utilization over the L
+gives a core L of 6,979,206 um2 and a die of 3497.28 x 2698.92 um with
+its north-east quarter (1738.56 x 1338.12 um) notched out, 7.11 mm2
+(synthesis and floorplan of the second routing run).
 
 ## Build and test
 
@@ -63,21 +97,26 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the function part of the sign-off (lock, design, testbench and
-mutants), synthesis and the layout at full size through placement, the
-early sign-off on the placed DEF, the floorplan check, the chain check, the
-scan shift simulation, the four-state reset simulation and the proof that
-the placed netlist equals the RTL. It took 19 minutes in a clean clone. Other targets:
+It runs the function part of the sign-off (lock, design, testbench,
+coverage and mutants), synthesis and the layout at full size through
+detailed routing, with the router given an hour, the early sign-off on
+the placed DEF, the floorplan, chain, scan shift and four-state reset
+checks, the layout part of the sign-off on the routed final stage, the
+hold-buffer, utilization and shift drop checks, and the proof that the
+final netlist equals the RTL. The run with routing has not yet been made in a clean clone; the one through placement took 19 minutes.
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
 | `make synth`        | synthesis at the slow corner into `build/synth`         |
 | `make place`        | floorplan, grid, pins and placement into `build/pnr`    |
 | `make clock route`  | clock tree and routing stages                           |
-| `make gds`          | GDS of the routed stage                                 |
+| `make final`        | GDS of the final stage, and the DEF and GDS that sign-off reads |
+| `make signoff`      | the whole sign-off of the final stage, then the own checks |
+| `make layout-check` | the layout part of the sign-off, as in CI               |
+| `make own-checks`   | hold-buffer area, utilization over the L, shift and 1.25x drop |
 | `make model`        | the two Murphi models (outside CI, needs `rumur`)       |
 | `make picture`      | `runs/layout_place.png` from the placed DEF             |
-| `make equiv`        | equivalence of the placed netlist and the RTL           |
+| `make equiv`        | equivalence of the placed (or, with `EQUIV_STAGE=final`, the final) netlist and the RTL |
 
 A stage is redone when the content of its inputs changes. The block needs
 the installed `signoff` command (the project's sign-off), the IHP SG13G2 PDK
@@ -97,5 +136,5 @@ the implementation tools listed in `tools/README.rst`.
 | `scripts/`      | the project's own checks and the layout picture           |
 | `signoff/`      | sign-off configuration, locked limits and open items      |
 | `doc/`          | specification, interface and design review                |
-| `runs/`         | run table, run records and the layout picture             |
+| `runs/`         | run table, run records, sign-off excerpts and pictures    |
 | `tools/`        | tool commands, synthesis script and tool versions         |
