@@ -42,7 +42,7 @@ Each figure names the run and the commit it comes from.
 | One slice operation every 2 cycles              | 2.32 cycles (open, four attempts, best 2.13)               | sign-off bench, 1eb60a4 |
 | Bench on the gate netlists                      | every run passes on the synthesized and the routed netlist but test=weight0 | whole sign-off, 00e6a19 layout |
 | 16 chains within 5 flops, groups 23 to 27%      | 1,058 to 1,059 flops, 25.0% each                           | second routing run, 00e6a19 |
-| Routed netlist equal to the RTL                 | proved (equiv and rtl checks of the sign-off)              | whole sign-off, 00e6a19 layout |
+| Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks, and by `make equiv EQUIV_STAGE=final` (445 s) | whole sign-off and own proof, 00e6a19 layout |
 | Coverage 90% of lines and branches              | 99.8% and 99.7% without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
 | Mutants 26 of 30 and 14 of 20                   | 26 of 30 and 19 of 20 without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
 | Whole sign-off                                  | not signed off: 14 checks pass, 10 fail, 3 open, DRC unfinished | run record Sign-off |
