@@ -10,9 +10,14 @@ ran once on the second routing run's layout of commit ``00e6a19``, the
 copy whose router was stopped after 51 minutes with 11,540 violations
 (run record Routing, section 4), with the configuration, constraints and
 testbench of commit ``1eb60a4``. It was not run with ``--record``, so
-``runs/signoff.csv`` has not been written yet. Every check but DRC had ended after 70 minutes; the kit's DRC deck was
-still running when this record was written, so the run has no verdict
-line yet. Fourteen checks passed, ten failed and three are open.
+``runs/signoff.csv`` has not been written yet. The run took two hours, most of it in the kit's DRC deck. The verdict
+was::
+
+    SIGNOFF FAIL gundi_evs (not signed off): 14 passed; failed: gatesim, routing,
+    antenna, drc, lvs, parasitics, slack, clocks, electrical, constrained,
+    exceptions, record; open: bench, coverage, mutants, goals
+
+The workload's power was 214.85 mW.
 
 The following table gives every check, with the items that failed and
 their cause. ``signoff_excerpts.txt`` holds the lines of the report.
@@ -45,7 +50,10 @@ routing        fail         router violations and one open net
 parasitics     fail         the open net
 antenna        fail         585 nets over the ratio, worst about 335 against 200
 lvs            fail         the router's shorts and the open net
-drc            not ended    the kit's deck was still running
+drc            fail         the route's faults: 763 Metal2 spacing, 9 Metal2 width,
+                            3 Metal1 spacing and more, by the notch corner
+record         fail         no row in runs/signoff.csv, as the run had no --record
+goals          open         bench_slice_cycles_per_op 2.32 against 2.00
 constrained    fail         scan pins' pairings across sched_clk and fabric_clk
                             cut by false paths (fixed in ``997cd4d``)
 exceptions     fail         the test_clk to sched_clk bound matched nothing

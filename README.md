@@ -30,14 +30,14 @@ Each figure names the run and the commit it comes from.
 | About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,937 synthesized at 5 slices, 109,274 routed             | second routing run, 00e6a19 |
 | Utilization 62% over the L                      | 61.9% sized, 64.3% placed, 67.0% routed                    | `check_utilization.tcl`, 00e6a19 |
 | Placed WNS within 5% of the period (-0.39 ns)   | -2.41 ns at placement with ideal clocks (picker first stage); +0.07 ns after the clock tree | second routing run, 00e6a19 |
-| 128 MHz at the slow corner, routed              | setup -1.96 ns (407 endpoints), recovery -1.15 ns (open)   | whole sign-off, 00e6a19 layout |
+| 128 MHz at the slow corner, routed              | setup -1.96 ns (407 endpoints), recovery -1.15 ns (open); 214.85 mW on the workload | whole sign-off, 00e6a19 layout |
 | Hold closed in shift and functional modes       | pass in every mode at every corner                         | whole sign-off, 00e6a19 layout |
 | Hold buffers under 2% of cell area              | 3.70%, 5,338 cells (open); 2.43% on global routes with the stitcher of 941fc42 | `check_hold_area.tcl`, run record Routing |
 | Static drop at the workload (1.6%)              | 13.9 mV, 1.16%                                             | whole sign-off, 00e6a19 layout |
 | Functional drop at 1.25x the workload (2%)      | VDD 21.96 mV (1.83%), VSS 18.23 mV (1.52%)                 | `check_ir_drop.tcl`, 00e6a19 layout |
 | Shift drop, four groups at 50% toggle (2%)      | VDD 6.03 mV (0.50%), VSS 5.13 mV (0.43%)                   | `check_ir_drop.tcl`, 00e6a19 layout |
 | Detailed routing with no violation              | 3,000 left after 2 h 26 min, one open net (open)           | second routing run, 00e6a19 |
-| Antenna, DRC, LVS                               | 585 nets over the antenna ratio; LVS fails on the router's shorts and one open net; the kit's DRC deck had not finished when this was written (run record Sign-off) | whole sign-off, 00e6a19 layout |
+| Antenna, DRC, LVS                               | 585 nets over the antenna ratio; LVS fails on the router's shorts and one open net; DRC fails on the route's spacing faults (763 Metal2 spacing and more) | whole sign-off, 00e6a19 layout |
 | Release to queue write at most 8 cycles         | 8                                                          | sign-off bench, 1eb60a4 |
 | One slice operation every 2 cycles              | 2.32 cycles (open, four attempts, best 2.13)               | sign-off bench, 1eb60a4 |
 | Bench on the gate netlists                      | every run passes on the synthesized and the routed netlist but test=weight0 | whole sign-off, 00e6a19 layout |
@@ -45,7 +45,7 @@ Each figure names the run and the commit it comes from.
 | Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks, and by `make equiv EQUIV_STAGE=final` (445 s) | whole sign-off and own proof, 00e6a19 layout |
 | Coverage 90% of lines and branches              | 99.8% and 99.7% without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
 | Mutants 26 of 30 and 14 of 20                   | 26 of 30 and 19 of 20 without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
-| Whole sign-off                                  | not signed off: 14 checks pass, 10 fail, 3 open, DRC unfinished | run record Sign-off |
+| Whole sign-off                                  | SIGNOFF FAIL: 14 checks pass, 12 fail (DRC and record among them), 4 open | run record Sign-off |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
