@@ -26,16 +26,18 @@ foreach group {0 1 2 3} {
     }
 }
 
-# The shift clock of group g is the divider register that drives input A1
-# of the group's clock muxes. The tree builder fails on generated clocks
-# at a divider output, so the layout flow creates them only once the tree
-# is built (evs_flow_clocks is 0 before that).
+# The shift clock of group g is the output of divider register
+# u_test.shift_clk[g], which drives input A1 of both clock muxes of the
+# group, through buffers once the layout has repaired the net. It is
+# defined on the register itself, so that a buffer that the layout puts
+# ahead of one mux only still carries it. The tree builder fails on
+# generated clocks at a divider output, so the layout flow creates them
+# only once the tree is built (evs_flow_clocks is 0 before that).
 if {![info exists evs_flow_clocks] || $evs_flow_clocks} {
     foreach group {0 1 2 3} {
-        set mux_input [get_pins -of_objects [dict get $group_muxes $group] -filter "lib_pin_name == A1"]
-        set divider [get_pins -of_objects [get_nets -of_objects $mux_input] -filter "direction == output"]
+        set divider [get_pins -of_objects [get_cells u_test.shift_clk?${group}?*] -filter "lib_pin_name == Q"]
         if {[llength $divider] != 1} {
-            error "shift clock $group has [llength $divider] drivers"
+            error "shift clock $group has [llength $divider] divider outputs"
         }
 
         # Divided by four from test_clk; group g rises on rising edge 2g+1,
@@ -56,7 +58,7 @@ if {[llength $group_mux_selects] != 8} {
 
 # Output of the select register itself, which also holds the SRAM enables
 # off in the shift mode
-set shift_select [get_pins -of_objects [get_cells u_test.shift_sel*] -filter "direction == output"]
+set shift_select [get_pins -of_objects [get_cells u_test.shift_sel*] -filter "lib_pin_name == Q"]
 if {[llength $shift_select] != 1} {
     error "expected one shift select register output, found [llength $shift_select]"
 }
