@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $project_dir flow lib clocks.tcl]
 
 load_stage 4_place
 
@@ -47,7 +48,7 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
 # from a tap buffer at its pins.
 set spine_master [[ord::get_db] findMaster sg13g2_buf_16]
 set tap_master   [[ord::get_db] findMaster sg13g2_buf_8]
-set spine_step   600.0
+set spine_step   300.0
 set tap_offset   10.0
 set hand_clock_cells {}
 
@@ -64,10 +65,12 @@ proc sram_clock_buffer {name master input x y} {
     return $output
 }
 
+# The spine starts with a buffer beside the mux, so that the mux drives
+# no long wire (with the first repeater a step away it drove 512 fF).
 proc sram_clock_spine {name source start stops} {
-    set net $source
     lassign $start x y
     set count 0
+    set net [sram_clock_buffer ${name}_[incr count] $::spine_master $source $x $y]
     foreach stop $stops {
         lassign $stop stop_x stop_y iterms
         while {abs($stop_x - $x) + abs($stop_y - $y) > $::spine_step} {
@@ -146,110 +149,19 @@ puts "SRAM clock spines: [llength $hand_clock_cells] buffers"
 # the sched groups. Each SRAM spine is then delayed to 1 ns ahead of it.
 # All go by the slow corner, with the clocks of the functional
 # constraints.
-set mux_selects [get_pins -of_objects [get_cells *.u_mux_*.u_cell] -filter "lib_pin_name == S"]
-set_case_analysis 0 $mux_selects
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Register clock pins behind a net, through the buffers and gates of the tree
-proc clock_sinks {net} {
-    set sinks {}
-    set open [list $net]
-    while {[llength $open]} {
-        set next {}
-        foreach net $open {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                if {[regexp {^sg13g2_(buf|inv|dlygate|lgcp|slgcp)} [[$inst getMaster] getName]]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                } elseif {![[$inst getMaster] isBlock]} {
-                    lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-                }
-            }
-        }
-        set open $next
-    }
-    return $sinks
-}
-
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / max(1, [llength $pins])}]
-}
-
-# Buffers in series ahead of a load pin until its sinks reach the target
-proc delay_branch {name load sinks target} {
-    set before [mean_arrival $sinks]
-    set count 0
-    while {[mean_arrival $sinks] < $target - 0.03 && $count < 60} {
-        incr count
-        set inst [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $load \
-            -buffer_name ${name}_$count -net_name ${name}_net$count]
-        lappend ::hand_clock_cells [get_full_name $inst]
-        set load [get_pins -of_objects $inst -filter "direction == input"]
-    }
-    puts [format "%-36s %2d buffers, %.3f -> %.3f ns, target %.3f ns" \
-        $name $count $before [mean_arrival $sinks] $target]
-}
-
-# Loads of a group clock net, those of the SRAM spines apart
-proc group_clock_loads {net spine} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set name [[$iterm getInst] getName]
-        set on_spine [string match sram_clock_* $name]
-        if {($spine eq "" && !$on_spine) || ($spine ne "" && [string match ${spine}_* $name])} {
-            lappend loads [get_pins $name/[[$iterm getMTerm] getName]]
-        }
-    }
-    return $loads
-}
-
-# The sched groups are first brought to the latest of them.
-set register_latency {}
-foreach mux [insts_named gen_group_clock*.u_mux_sched.u_cell] {
-    set group [regsub {.*gen_group_clock\[(\d)\].*} [inst_name $mux] {\1}]
-    dict set register_latency $group [mean_arrival [clock_sinks [[$mux findITerm X] getNet]]]
-}
-set sched_latency [tcl::mathfunc::max {*}[dict values $register_latency]]
-puts [format "sched register latency by group %s, target %.3f ns" $register_latency $sched_latency]
-
-foreach mux [insts_named gen_group_clock*.u_mux_sched.u_cell] {
-    set group [regsub {.*gen_group_clock\[(\d)\].*} [inst_name $mux] {\1}]
-    set net [[$mux findITerm X] getNet]
-    delay_branch sched_clock_delay_$group [group_clock_loads $net ""] [clock_sinks $net] $sched_latency
-}
-
-foreach mux [insts_named gen_group_clock*.u_mux_fabric.u_cell] {
-    set group [regsub {.*gen_group_clock\[(\d)\].*} [inst_name $mux] {\1}]
-    set net [[$mux findITerm X] getNet]
-    delay_branch fabric_clock_delay_$group [group_clock_loads $net ""] [clock_sinks $net] $sched_latency
-}
-
+set spine_sinks {}
 foreach spine $spines {
     lassign $spine group name pins
     set sinks {}
     foreach iterm $pins {
         lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
-    set mux [lindex [dict get $sram_pins_of $group] 0]
-    delay_branch ${name}_delay [group_clock_loads [[$mux findITerm X] getNet] $name] $sinks \
-        [expr {$sched_latency - 1.0}]
+    lappend spine_sinks [list $group $name $sinks]
 }
-unset_case_analysis $mux_selects
+balance_group_clocks "" $spine_sinks
 
 detailed_placement
 global_connect

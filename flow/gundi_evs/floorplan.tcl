@@ -309,6 +309,10 @@ label_units {
     gen_slice?2?.u_slice.*   slice_2
     gen_slice?3?.u_slice.*   slice_3
     gen_slice?4?.u_slice.*   slice_4
+    u_ingress.gen_fifo?0?.*  fifo_0
+    u_ingress.gen_fifo?1?.*  fifo_1
+    u_ingress.gen_fifo?2?.*  fifo_2
+    u_ingress.gen_fifo?3?.*  fifo_3
 }
 grow_units 40 16
 
@@ -338,6 +342,40 @@ puts [format "port fence          %8.2f um, %d cells, %.0f um2" $port_width [lle
 
 create_blockage -region [list $port_x2 $core_y1 $strip_x2 $core_y2] -soft
 
+# The add FIFOs of the south slices are fenced in their slices' channels,
+# centred under the open width below the notch corner. Left free, the
+# placer strung them and their slices' add registers from the ingress band
+# across the notch's latitude, so that every slice's FIFO heads crossed it;
+# fenced, only the two port buses do, once. Each fence holds the FIFOs of
+# one channel's two slices at 60% over the channel height between the pin
+# halos: at 75% the placement's worst spot was lower (162% against 172%)
+# but 20% more tracks stood over 115%, and a fence under the west SRAM
+# column overflowed three times as much (run record Placement).
+set fifo_density 0.60
+set fifo_x       [expr {($eva_x + $sram_1p_width + $evb_x) / 2.0}]
+foreach {name units y1 y2} [list \
+    add_fifo_a {fifo_0 fifo_1} [expr {$row0_y + $sram_1p_height + $pin_halo}] [expr {$row1_y - $pin_halo}] \
+    add_fifo_b {fifo_2 fifo_3} [expr {$row2_y + $sram_1p_height + $pin_halo}] [expr {$row3_y - $pin_halo}]] {
+    set members {}
+    set area 0.0
+    foreach inst [array names unit_of] {
+        if {$unit_of($inst) in $units} {
+            lappend members $inst
+            set area [expr {$area + [inst_area $inst]}]
+        }
+    }
+    set width [expr {2 * $site_width * ceil($area / ($fifo_density * ($y2 - $y1)) / (2 * $site_width))}]
+    set x1    [snap [expr {$fifo_x - $width / 2}] $site_width]
+    set region [odb::dbRegion_create [block] $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [um $x1] [um $y1] [um [expr {$x1 + $width}]] [um $y2]
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts [format "%-19s %8.2f x %.2f um at x %.2f, %d cells, %.0f um2" \
+        $name $width [expr {$y2 - $y1}] $x1 [llength $members] $area]
+}
+
 # ----------------------------------------------------------------------------
 # Region table
 # ----------------------------------------------------------------------------
@@ -351,8 +389,8 @@ set nw_box      [list $column_x2 $notch_y $notch_x $core_y2]
 set region_table [list \
     west_strip   [list $west_box]   {ports u_regs} \
     queue_column [list $queue_box]  {u_queue u_fabric u_bank_? u_test u_sched_reset u_fabric_reset gen_group_clock*} \
-    south_pair_a [list $pair_a_box] {slice_0 slice_1 gen_return?0?*} \
-    south_pair_b [list $pair_b_box] {slice_2 slice_3 gen_return?1?*} \
+    south_pair_a [list $pair_a_box] {slice_0 slice_1 fifo_0 fifo_1 gen_return?0?*} \
+    south_pair_b [list $pair_b_box] {slice_2 slice_3 fifo_2 fifo_3 gen_return?1?*} \
     nw_quarter   [list $nw_box]     {slice_4 u_ingress gen_return?2?*}]
 
 stage_report floorplan_regions {report_region_density $region_table 0}

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $project_dir flow lib clocks.tcl]
 
 load_stage 5_clock 1
 
@@ -18,6 +19,29 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 global_route -allow_congestion -verbose \
     -congestion_report_file [file join $::env(BUILD_DIR) reports route_congestion.rpt]
+
+# ----------------------------------------------------------------------------
+# Group clocks on global routes
+# ----------------------------------------------------------------------------
+# The clock stage balanced the group trees with placement parasitics. The
+# trees of the widest groups (group 0 spans slice 0 and slice 4) came out
+# 0.8 ns later than the others once routed, which broke the port-register
+# skew limit, so the trees are measured again on global routes and the
+# earlier ones delayed further.
+global_route -start_incremental
+estimate_parasitics -global_routing
+# The clock stage's hand buffers are dont_touch; they are freed for the
+# insertion and held again with the new ones.
+set ::hand_clock_cells {}
+foreach inst [concat [insts_named sched_clock_delay_*] [insts_named fabric_clock_delay_*] \
+                     [insts_named sram_clock_*]] {
+    lappend ::hand_clock_cells [inst_name $inst]
+}
+unset_dont_touch $::hand_clock_cells
+balance_group_clocks _gr [sram_spines]
+detailed_placement
+global_route -end_incremental
+set_dont_touch $::hand_clock_cells
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
