@@ -94,3 +94,44 @@ recovery path with ideal clocks, which the clock tree covers. A denser
 port fence and wider pin pitches on the notch edges gave more overflow
 and were not taken; the wider pitches also lengthened the add-port
 input paths.
+
+5. Add FIFOs fenced by the crossing
+===================================
+
+The second route (run record Routing) left half of its violations by the
+notch corner. Its global routes were read gcell by gcell there: in the
+open width beside slice 3's EVA and over that SRAM's north-east corner on
+Metal5, the nets were FIFO entry inputs, FIFO heads, slice add registers
+(``a_word``) and EVA data registers (``eva_din``) of the south slices. The
+placer had put some FIFOs of slices 2 and 3 in channel B and the add
+registers of the same slices in the ingress band, so that one slice's add
+path crossed the notch's latitude two or three times.
+
+Three placements were made from commit ``af1943d`` with the SRAM clock
+spines at 300 um steps (rows ``fifo_fence_*`` of ``runs.csv``). Each fences
+the add FIFOs of the two slices of a channel (61,900 um2 each) over the
+channel's height between the pin halos. Figures are from the first global
+route after placement, with ideal clocks.
+
+=================================  ===========  ==============  ===========  =================  =========
+Placement                          Over 100%    Edges short     Worst spot   Tracks over 115%   WNS (ns)
+=================================  ===========  ==============  ===========  =================  =========
+No fence (``af1943d``)             1.8%         271             204%         3,637              -1.95
+Fences at 75%, under the corner    1.2%         116             162%         1,494              -0.39
+Fences at 75%, under EVA           3.4%         4,786           263%         14,169             -0.60
+Fences at 60%, under the corner    0.8%         219             172%         1,284              -0.11
+=================================  ===========  ==============  ===========  =================  =========
+
+The fences at 60% under the corner were taken. With them, the push buses
+of the two ports cross the notch's latitude once (170 nets in the open
+width beside slice 3, against 529 nets of all kinds there before) and the
+Metal5 spot over EVA carries 90 nets instead of 121. Fences under the EVA
+column pushed slice logic out of channel A's west half and overflowed
+there. The runs used a fence centre of 1753.0 um; the committed floorplan
+computes it as the middle of the open width, 1758.3 um.
+
+After the clock tree and the repair on global routes (run record Routing,
+section 6) the corner spot came back to 202%, with 1,123 gcell edges short
+against 557 without the fences: the repair's buffers and the push buses
+that now run down the middle open width to channel A fill it. Detailed
+routing of this placement has not been run.

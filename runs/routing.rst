@@ -124,3 +124,51 @@ the stitcher, shorten the SRAM clock spines' steps and time them on
 global routes before the repair, and place the add FIFOs of the south
 slices and their slices' add registers south of the notch's latitude, so
 that only the two port buses cross it.
+
+6. Group clocks after routing
+=============================
+
+The whole sign-off of the second route (run record Sign-off) found the
+port registers' clock arrivals 0.72 ns (functional) and 0.78 ns (capture)
+from the mean, and the output of group clock mux 0 at 512 fF against
+300. Its arrivals fall in two clusters, 12,000 registers at 4.13 to
+4.60 ns and 4,100 at 5.05 to 5.28 ns; the late ones are group 0's
+(slices 0 and 4, the counters of ``u_regs`` and some add FIFOs). The
+mux of group 0 stands in the band under the notch, and its output net ran
+to the tree's root buffer beside it and to the first repeaters of the
+slice 0 and slice 4 SRAM spines, 416 and 360 um away. The clock stage had
+balanced the four group trees with placement parasitics, which put that
+net's delay far too low.
+
+The flow of commit ``c37f07f``:
+
+- gives every SRAM spine a first repeater beside its mux, and a repeater
+  every 300 um instead of 600;
+- delays the register trees to the latest group or to 1 ns after the
+  latest SRAM spine, whichever is later, so that the SRAMs keep the
+  planned 1 ns lead; and
+- measures the group trees and spines again on global routes before the
+  repair, and delays the earlier ones further.
+
+Two runs from the fenced placement (run record Placement, section 5),
+through the clock tree and the repair on global routes (rows
+``fifo_fence_60_gr`` and ``clock_rebalance_gr`` of ``runs.csv``):
+
+============================  ================  ================  ===============  ============
+Point                         Groups, sched     SRAM spines       Setup (ns)       Hold cells
+                              (ns)              (ns)
+============================  ================  ================  ===============  ============
+Second route, clock stage     4.26 (all)        3.30 to 3.32      +0.07            1,420
+Registers at group maximum    2.44 to 2.56      1.53 to 2.17      -0.42 at GR      3,019, 1.74%
+Registers 1 ns after spines   3.47 to 3.58      2.48 to 2.57      -0.26 at GR      2,963, 1.80%
+============================  ================  ================  ===============  ============
+
+With the spine head buffers the four group trees came out of the tree
+builder within 0.12 ns of each other (2.44 to 2.56 ns), where the second
+route had needed 0 to 13 delay buffers a group. On global routes they
+stayed within 0.11 ns of each other before the rebalance and 0.12 ns after it. Hold
+cells at the clock stage fell from 1,420 to 879 and 1,011, and after the
+repair on global routes to 1.74% and 1.80% of the cell area (2.30% with
+the 300 um spines alone, row ``stitch_sram_spine300_gr``). These are
+global-route figures; the layout has not been detail-routed, so the
+sign-off's clock and electrical checks have not been run on it.

@@ -18,3 +18,8 @@ route_second,00e6a19,NUM_SLICES=5,detailed route (stopped itself),-1.22,-21.85,0
 signoff_second,1eb60a4 (layout 00e6a19),NUM_SLICES=5,whole sign-off,-1.96,-125.8,pass,,11540,,,FAIL; setup func -1.96 ns; recovery -1.15 ns; IR 1.16%; see runs/signoff.rst
 stitch_sram_gr,941fc42,NUM_SLICES=5,global route after repair,-1.52,-5.26,0.07,2% of die above 100%,,107276,1924714,SRAM registers kept on their group; 3901 hold cells (2.43%)
 stitch_sram_spine300_gr,941fc42+variant,NUM_SLICES=5,global route after repair,-0.39,-5.91,0.07,,,107948,1924157,also SRAM spine step 300 um; 3896 hold cells (2.30%); not taken
+fifo_fence_75_corner,af1943d+variant,NUM_SLICES=5,placement,-0.39,-1.11,-0.62,1.2% of die above 100%,,,,add FIFOs fenced at 75% under the notch corner; worst spot 162%; 116 edges short; not taken
+fifo_fence_75_eva,af1943d+variant,NUM_SLICES=5,placement,-0.60,-39.30,-0.64,3.4% of die above 100%,,,,add FIFOs fenced at 75% under the EVA column; worst spot 263%; 4786 edges short; not taken
+fifo_fence_60_corner,af1943d+variant,NUM_SLICES=5,placement,-0.11,-1.02,-0.59,0.8% of die above 100%,,96856,1776885,add FIFOs fenced at 60% under the notch corner; worst spot 172%; 219 edges short; taken in c37f07f
+fifo_fence_60_gr,af1943d+variant,NUM_SLICES=5,global route after repair,-0.42,-11.69,0.00,2% of die above 100%,,107039,1914676,fences at 60%; spine head buffer; registers at group maximum; 3019 hold cells (1.74%); 1123 edges short
+clock_rebalance_gr,c37f07f (fence centre 1753.0),NUM_SLICES=5,global route after repair,-0.26,-1.20,-0.04,2% of die above 100%,,106726,1914796,registers 1 ns after latest spine; groups rebalanced on global routes (3.47 to 3.58 ns); 2963 hold cells (1.80%); 1057 edges short

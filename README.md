@@ -32,7 +32,7 @@ Each figure names the run and the commit it comes from.
 | Placed WNS within 5% of the period (-0.39 ns)   | -2.41 ns at placement with ideal clocks (picker first stage); +0.07 ns after the clock tree | second routing run, 00e6a19 |
 | 128 MHz at the slow corner, routed              | setup -1.96 ns (407 endpoints), recovery -1.15 ns (open); 214.85 mW on the workload | whole sign-off, 00e6a19 layout |
 | Hold closed in shift and functional modes       | pass in every mode at every corner                         | whole sign-off, 00e6a19 layout |
-| Hold buffers under 2% of cell area              | 3.70%, 5,338 cells (open); 2.43% on global routes with the stitcher of 941fc42 | `check_hold_area.tcl`, run record Routing |
+| Hold buffers under 2% of cell area              | 3.70%, 5,338 cells (open); 1.80% on global routes with the flow of c37f07f, not yet routed | `check_hold_area.tcl`, 00e6a19 layout; run record Routing, section 6 |
 | Static drop at the workload (1.6%)              | 13.9 mV, 1.16%                                             | whole sign-off, 00e6a19 layout |
 | Functional drop at 1.25x the workload (2%)      | VDD 21.96 mV (1.83%), VSS 18.23 mV (1.52%)                 | `check_ir_drop.tcl`, 00e6a19 layout |
 | Shift drop, four groups at 50% toggle (2%)      | VDD 6.03 mV (0.50%), VSS 5.13 mV (0.43%)                   | `check_ir_drop.tcl`, 00e6a19 layout |
@@ -58,17 +58,28 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   keeps coverage and the mutants open in sign-off.
 - Routing does not close. Half of the 3,000 violations left lie within
   200 um of the notch corner, where the add FIFOs of slices 0 to 3 and
-  their add registers are strung from the ingress band across the notch's
+  their add registers were strung from the ingress band across the notch's
   latitude. The antenna, LVS and parasitics misses and most setup misses
-  follow from the unfinished route (run record Routing).
-- Hold buffers take 3.70% of the cell area against 2%. The scan stitcher
-  had moved SRAM data registers onto other groups' clocks, and the SRAM
-  clock spines are slower on global routes than estimated. The stitcher
-  now keeps those registers in place (commit `941fc42`), which gave 2.43%
-  on global routes; the layout has not been routed with it yet.
+  follow from the unfinished route (run record Routing). The flow of
+  commit `c37f07f` fences those FIFOs in their channels, which lowered the
+  placement's overflow (0.8% of the die over capacity against 1.8%, run
+  record Placement, section 5), but after the clock tree and repair the
+  corner's global routes are as full as before (202%); it has not been
+  detail-routed.
+- Hold buffers take 3.70% of the cell area against 2% on the routed
+  layout of `00e6a19`. The scan stitcher had moved SRAM data registers
+  onto other groups' clocks, and the SRAM clock spines were slower on
+  global routes than estimated. With the stitcher of `941fc42` and the
+  clock flow of `c37f07f` the repair on global routes gives 1.80%; the
+  layout has not been routed with them yet.
 - Clock arrival at the port registers spreads 0.72 ns (functional) and
-  0.78 ns (capture) from the mean against 0.5 ns, and the group clock mux
-  0 select and output break the slew and capacitance limits.
+  0.78 ns (capture) from the mean against 0.5 ns on the layout of
+  `00e6a19`: group clock mux 0 drove 512 fF of wire to distant spine
+  repeaters, which also broke the capacitance and slew limits, and made
+  group 0's tree 0.8 ns late. Commit `c37f07f` puts a repeater beside
+  each mux and balances the group trees again on global routes (within
+  0.12 ns there, run record Routing, section 6); not yet routed or signed
+  off.
 - With five slices the tag hash reaches only 384 of the 512 contexts of
   slice 0, which the testbench found; the specification does not state it.
 - The locked limits set the cell ceiling at twice the planned size
@@ -103,7 +114,16 @@ detailed routing, with the router given an hour, the early sign-off on
 the placed DEF, the floorplan, chain, scan shift and four-state reset
 checks, the layout part of the sign-off on the routed final stage, the
 hold-buffer, utilization and shift drop checks, and the proof that the
-final netlist equals the RTL. The run with routing has not yet been made in a clean clone; the one through placement took 19 minutes.
+final netlist equals the RTL. The first CI run with routing (commit
+`af1943d`) stopped after 5,709 s in the layout part of the sign-off,
+whose sdc, constrained and exceptions checks failed on its one-hour
+route; the items were not in the part of the log that was kept. The same
+constraints pass those checks on the second route (full run, 37 min) and
+on the same flow's global-route DEF (early run). Commit `05b2f02` defines
+the shift clocks on the divider registers themselves, since a repair
+buffer ahead of one group mux had left the other mux's shift clock
+undefined; whether this was the CI failure is not known until CI runs
+again.
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
