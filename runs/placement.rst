@@ -127,8 +127,16 @@ of the two ports cross the notch's latitude once (170 nets in the open
 width beside slice 3, against 529 nets of all kinds there before) and the
 Metal5 spot over EVA carries 90 nets instead of 121. Fences under the EVA
 column pushed slice logic out of channel A's west half and overflowed
-there. The runs used a fence centre of 1753.0 um; the committed floorplan
-computes it as the middle of the open width, 1758.3 um.
+there. The runs used a fence centre of 1753.0 um and four threads; the
+committed floorplan computes it as the middle of the open width,
+1758.3 um. The CI sequence of commit ``12185bf`` (eight threads, row
+``fifo_fence_60_ci``) placed that floorplan with 1.4% of the die over
+100%, a worst spot of 208%, 707 edges short, 2,489 tracks over 115% and a
+WNS of -0.42 ns: fewer crowded tracks than without the fences, but more
+short edges and the same worst spot. The placement moves by as much
+between thread counts and a 5 um shift of the fences as the fences move
+it, so the gain at placement is not established; what the fences do
+establish is the crossing, which the global routes show.
 
 After the clock tree and the repair on global routes (run record Routing,
 section 6) the corner spot came back to 202%, with 1,123 gcell edges short

@@ -170,5 +170,15 @@ stayed within 0.11 ns of each other before the rebalance and 0.12 ns after it. H
 cells at the clock stage fell from 1,420 to 879 and 1,011, and after the
 repair on global routes to 1.74% and 1.80% of the cell area (2.30% with
 the 300 um spines alone, row ``stitch_sram_spine300_gr``). These are
-global-route figures; the layout has not been detail-routed, so the
-sign-off's clock and electrical checks have not been run on it.
+global-route figures.
+
+The CI sequence of commit ``12185bf`` (eight threads, row
+``ci_sequence_gr`` of ``runs.csv``) ran the committed flow through the
+same points: clock stage setup WNS 0.00 ns with 729 hold cells (0.49%);
+on global routes the groups stood at 3.26 to 3.41 ns before the rebalance
+and 3.52 to 3.61 ns after it, the spines at 2.51 to 2.59 ns, setup WNS
+-0.18 ns and hold -0.06 ns after the repair, which inserted 986 more hold
+cells (their area was not measured, as the stage saves its database only
+after detailed routing). Its detailed route had not finished when these
+figures were taken, so the sign-off's clock and electrical checks have
+not been run on the new flow.

@@ -23,3 +23,5 @@ fifo_fence_75_eva,af1943d+variant,NUM_SLICES=5,placement,-0.60,-39.30,-0.64,3.4%
 fifo_fence_60_corner,af1943d+variant,NUM_SLICES=5,placement,-0.11,-1.02,-0.59,0.8% of die above 100%,,96856,1776885,add FIFOs fenced at 60% under the notch corner; worst spot 172%; 219 edges short; taken in c37f07f
 fifo_fence_60_gr,af1943d+variant,NUM_SLICES=5,global route after repair,-0.42,-11.69,0.00,2% of die above 100%,,107039,1914676,fences at 60%; spine head buffer; registers at group maximum; 3019 hold cells (1.74%); 1123 edges short
 clock_rebalance_gr,c37f07f (fence centre 1753.0),NUM_SLICES=5,global route after repair,-0.26,-1.20,-0.04,2% of die above 100%,,106726,1914796,registers 1 ns after latest spine; groups rebalanced on global routes (3.47 to 3.58 ns); 2963 hold cells (1.80%); 1057 edges short
+fifo_fence_60_ci,12185bf,NUM_SLICES=5,placement,-0.42,-5.03,,1.4% of die above 100%,,,,CI sequence at eight threads; fence centre 1758.3 um; worst spot 208%; 707 edges short; 2489 tracks over 115%
+ci_sequence_gr,12185bf,NUM_SLICES=5,global route after repair,-0.18,-0.78,-0.06,1% of die above 100%,,,,CI sequence at eight threads; clock stage 729 hold cells (0.49%) and WNS 0.00; 986 hold cells on global routes; groups 3.52 to 3.61 ns; worst spot 207%

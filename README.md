@@ -61,11 +61,13 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   their add registers were strung from the ingress band across the notch's
   latitude. The antenna, LVS and parasitics misses and most setup misses
   follow from the unfinished route (run record Routing). The flow of
-  commit `c37f07f` fences those FIFOs in their channels, which lowered the
-  placement's overflow (0.8% of the die over capacity against 1.8%, run
-  record Placement, section 5), but after the clock tree and repair the
-  corner's global routes are as full as before (202%); it has not been
-  detail-routed.
+  commit `c37f07f` fences those FIFOs in their channels, so that the port
+  buses cross the notch's latitude once. The placement's overflow came
+  out at 0.8% and 1.4% of the die over capacity in two runs, against 1.8%
+  without the fences, with the worst spot at 172% and 208% against 204%
+  (run record Placement, section 5), and after the clock tree and repair
+  the corner's global routes are as full as before (202%); it has not
+  been detail-routed.
 - Hold buffers take 3.70% of the cell area against 2% on the routed
   layout of `00e6a19`. The scan stitcher had moved SRAM data registers
   onto other groups' clocks, and the SRAM clock spines were slower on
