@@ -180,5 +180,9 @@ and 3.52 to 3.61 ns after it, the spines at 2.51 to 2.59 ns, setup WNS
 -0.18 ns and hold -0.06 ns after the repair, which inserted 986 more hold
 cells (their area was not measured, as the stage saves its database only
 after detailed routing). Its detailed route had not finished when these
-figures were taken, so the sign-off's clock and electrical checks have
-not been run on the new flow.
+figures were taken: after 34 minutes on eight threads the router's
+iteration 6 began with 14,438 violations, where the second route's
+iterations had gone 173,583, 129,442, 51,816, 29,846, 16,016, 11,967 and
+6,366 on four threads. The new flow is therefore not yet seen to route
+better, and the sign-off's clock and electrical checks have not been run
+on it.
