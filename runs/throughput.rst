@@ -124,13 +124,17 @@ The same order with the in-order skid buffer       2.22 2.20 2.22 2.24 2.22     
 The change with 33 entries kept, with the          2.01 2.15 2.15 2.06 2.12      2.14 2.11 2.11 2.03 2.07      the core loop is shorter, but the
 dispatch port loading the next event while its                                                                 busiest slice still paces the ports
 core holds one
+Enqueue grant with a two-entry write buffer per    2.31 2.29 2.28 2.29 2.31      2.27 2.31 2.30 2.28 2.28      denials fall to about 10 in the
+queue SRAM, with the dispatch port loading the                                                                 window, but the ports stay paced;
+next event while its core holds one (section 4)                                                                6,750 cells, 0.63 ns short in the grant
 =================================================  ============================  ============================  ======================================
 
-The last four rows need a registered flag per add FIFO from the ingress to
-its slice (a FIFO that holds back its port), which is a port of both units.
-They add about 80 flops, all but the in-order row also a second hash in each
-port buffer, and none was synthesized. The last row also changes the
-dispatch port, which is outside the ingress and the slice.
+The four rows after the second reference need a registered flag per add
+FIFO from the ingress to its slice (a FIFO that holds back its port), which
+is a port of both units. They add about 80 flops, all but the in-order row
+also a second hash in each port buffer, and none was synthesized. The fourth
+of them also changes the dispatch port, which is outside the ingress and the
+slice. The last row is described in section 4.
 
 About forty further class orders and FIFO depths were tried on the
 four-state simulator. Orders with adds first fill the event memory until the
@@ -138,14 +142,107 @@ packet port stops on the room check, and orders with dispatches and releases
 first and no urgent add drain the block to about 40 events and leave the
 cores' queues empty. None reached 2.00 on more than one seed of four.
 
-4. Open
+4. Enqueue grant and core loop
+==============================
+
+4.1 Measurement
+---------------
+
+The slice probe was extended by the enqueue requests and grants of each slice
+and by the cause of each denial, and bound into the testbench as the sign-off
+builds it. On commit ``4d13f6a`` almost every denial is a collision on one
+core. Two slices of one start parity pick in the same cycle, see the same
+depths and choose the same least-loaded core. The rotating priority is also uneven within the even
+slices, because its period of five cycles makes slice 0 first on only one
+even cycle in five. The following table gives the denials of the window.
+
+======  =================  ===============  ============  ========================
+Seed    Slices 0, 2, 4     Slices 1, 3      Same core     Slowest slice (idle)
+======  =================  ===============  ============  ========================
+1       840, 665, 525      243, 393         2,520         1 (2,227 slots)
+2       871, 684, 537      257, 377         2,609         4 (2,278 slots)
+3       844, 637, 564      268, 412         2,593         1 (2,172 slots)
+4       865, 611, 540      237, 358         2,487         1 (2,527 slots)
+5       778, 684, 528      249, 386         2,521         1 (2,452 slots)
+======  =================  ===============  ============  ========================
+
+No denial found a full queue, and at most 146 met another core of the same
+SRAM. The slowest slice is an odd one on four seeds of five, because a
+denial costs its slice a retry, and a retry counts as an operation.
+
+4.2 Changes
+-----------
+
+Two changes were built, each on its own and together.
+
+- Enqueue grant. Each queue SRAM has a write buffer of two entries, so it
+  takes up to three handles in a cycle: one into its write registers and the
+  others into the buffer, which writes them in grant order. A bid is granted
+  while fewer bids than the free places are ahead of it on its SRAM, and a
+  second or third handle for one core needs a depth below 126. Addresses
+  follow the grant order, and a handle counts as stored only once it has
+  left the buffer and the write registers.
+- Core loop. The dispatch port loads the next event while its core still
+  holds one and offers it after the release, on an edge of the load edge's
+  parity. The holder entry moves to the transfer, the ``loaded`` pulse
+  marks the transfer, and the depth of a core falls when its core takes the
+  event, so that an event waiting in the port register still counts in the
+  group limits. No port list changed.
+
+The figures below come from the sign-off bench binary on seed 1 and on
+``+seed=2`` to ``5``. In every row all other runs passed, and
+``FIGURE release_to_queue_cycles`` stayed at 8.
+
+===========================  ============================  ============================
+Change                       Workload, seeds 1 to 5        Weight0, seeds 1 to 5
+===========================  ============================  ============================
+None (commit ``4d13f6a``)    2.32 2.33 2.31 2.38 2.36      2.29 2.29 2.32 2.32 2.29
+Enqueue grant                2.32 2.31 2.31 2.32 2.30      2.34 2.32 2.30 2.32 2.33
+Core loop                    2.37 2.31 2.31 2.34 2.31      2.31 2.35 2.34 2.31 2.29
+Both                         2.31 2.29 2.28 2.29 2.31      2.27 2.31 2.30 2.28 2.28
+===========================  ============================  ============================
+
+4.3 Findings
+------------
+
+The grant works as intended. With both changes the four-state probe counts
+8 to 12 denials in the window on seeds 1 to 5 instead of about 2,650, on both
+parities alike. The even slices then lose the retries that kept them busy,
+and every slice idles in 9 to 14% of its slots, as the odd ones did before.
+
+The core loop shortens from 22.2 to 21.1 cycles per event and core (both
+changes, seed 1, four-state probe). Of these, 1.1 cycles are offered, 9.0
+with the dispatch request waiting at a slice, 10.0 from the dequeue to the
+load and on to the release of the held event, and 1.0 until the dequeue. Only the work time of the core is
+hidden, because the next dequeue still waits for the transfer, and the wait
+at the slice does not fall. The add ports take 0.40 events a cycle each
+(0.39 before), against about 0.44 that 2.00 needs, and each port stalls
+behind the one slice whose two-deep FIFO is full.
+
+Three class orders were run on top of both changes (four-state simulator,
+seed 1, workload and weight0). Adds first after every other class gave 2.32
+and 2.30, and filled the event memory until the packet port stopped on the
+room check. Dispatches first gave 2.47 and 2.45, and dispatches after every
+other class 2.50 and 2.48. In both the cores' queues ran empty in a quarter
+of the time while the ports took 0.36 to 0.38 events a cycle.
+
+Both changes together were synthesized as units at the slow corner, with
+1 ns of input and output delay at the unit's pins. The queue manager grows
+from 7,253 to 13,220 cells (336 registers more) and misses the clock by
+0.63 ns, from ``enq_core`` through the rank of the grant into the write
+buffer. Each dispatch port grows by 49 cells (16 registers), 784 in all. The
+cost of about 6,750 cells, over 6% of the planned size, buys no measurable
+gain, and nothing was taken into the RTL.
+
+5. Open
 =======
 
 A buffer at the ingress only moves the point at which the busiest slice
-paces the ports, and no class order reaches 2.00 in a steady state. The
-figure needs every slice to carry about the same work per event, for
-example an enqueue grant in which neither start parity loses more enqueues,
-and a core loop of at most 18.6 cycles. A shorter core loop alone was tried
-(the last row of section 3). The enqueue grant is outside the ingress and
-the slice's issue choice and has not been tried. The bound stays listed in
-``signoff/pending``.
+paces the ports, and no class order reaches 2.00 in a steady state. An even
+enqueue grant, alone or with a dispatch port that loads ahead, leaves every
+slice with the same work per event but does not raise the rate of the
+in-order add ports, and the core loop stays above 18.6 cycles while the next
+dequeue waits for the transfer (section 4). A loop of 18.6 cycles needs the
+wait at the slice cut to about 6 cycles or a second event register in each
+port, and the ports need a slice with a full FIFO to stop holding back the
+events behind it. The bound stays listed in ``signoff/pending``.

@@ -39,7 +39,7 @@ Each figure names the run and the commit it comes from.
 | Detailed routing with no violation              | 3,000 left after 2 h 26 min, one open net (open)           | second routing run, 00e6a19 |
 | Antenna, DRC, LVS                               | 585 nets over the antenna ratio; LVS fails on the router's shorts and one open net; DRC fails on the route's spacing faults (763 Metal2 spacing and more) | whole sign-off, 00e6a19 layout |
 | Release to queue write at most 8 cycles         | 8                                                          | sign-off bench, 1eb60a4 |
-| One slice operation every 2 cycles              | 2.32 cycles (open, four attempts, best 2.13)               | sign-off bench, 1eb60a4 |
+| One slice operation every 2 cycles              | 2.32 cycles (open, five attempts, best 2.13)               | sign-off bench, 1eb60a4 |
 | Bench on the gate netlists                      | every run passes on the synthesized and the routed netlist but test=weight0 | whole sign-off, 00e6a19 layout |
 | 16 chains within 5 flops, groups 23 to 27%      | 1,058 to 1,059 flops, 25.0% each                           | second routing run, 00e6a19 |
 | Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks, and by `make equiv EQUIV_STAGE=final` (445 s) | whole sign-off and own proof, 00e6a19 layout |
