@@ -100,11 +100,22 @@ bench:
 early: $(PNR_DIR)/4_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/4_place.def --out $(BUILD)/signoff/early
 
-# The routed design's structure, grid, routing, constraints and slack, the
-# part of the sign-off that CI runs on the final stage
-LAYOUT_CHECKS := lock,design,structure,macros,grid,routing,slack,clocks,sdc,constrained,exceptions
+# The routed design's structure, grid and routing, then its constraints,
+# slack and clocks on the extracted parasitics: the part of the sign-off
+# that CI runs on the final stage. The two run one after the other, so that
+# the extraction and the timer do not share the machine with the routing
+# check, and the failed and open items of each are printed again at its
+# end, where a cut log keeps them.
+LAYOUT_CHECKS := lock,design,structure,macros,grid,routing
+TIMING_CHECKS := lock,design,slack,clocks,sdc,constrained,exceptions
+signoff_part = mkdir -p $(BUILD); set -o pipefail; \
+	signoff run signoff/$(TOP).toml --only $(2) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff_$(1).log || \
+	(echo "sign-off part $(1) failed; its failed and open items:"; \
+	 grep -E '^(FAIL|ERROR|OPEN) |^ +(fail|error) |^SIGNOFF' $(BUILD)/signoff_$(1).log | cut -c1-400; exit 1)
+
 layout-check: final
-	signoff run signoff/$(TOP).toml --only $(LAYOUT_CHECKS) --out $(BUILD)/signoff/layout
+	$(call signoff_part,layout,$(LAYOUT_CHECKS))
+	$(call signoff_part,layout_timing,$(TIMING_CHECKS))
 
 check-floorplan: $(PNR_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py $(PNR_DIR)/4_place.def

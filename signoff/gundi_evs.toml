@@ -4,7 +4,7 @@
 
 include  = "signoff/gundi_evs.limits.toml"
 design   = "design.json"
-patience = 4
+patience = 8
 
 [files]
 synth = "build/synth/gundi_evs.v"
