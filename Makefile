@@ -219,9 +219,15 @@ check-utilization: $(PNR_DIR)/$(FINAL_STAGE).odb
 	$(OWN_ENV) $(RUN_PNR) scripts/check_utilization.tcl > $(PNR_DIR)/check_utilization.log 2>&1 || (tail -5 $(PNR_DIR)/check_utilization.log; exit 1)
 	grep -E "^utilization|^UTIL" $(PNR_DIR)/check_utilization.log
 
-check-ir-%: $(PNR_DIR)/$(FINAL_STAGE).odb
-	IR_MODE=$* IR_POWER=$(if $(filter func,$*),$(abspath $(OWN_POWER))) $(OWN_ENV) $(RUN_PNR) scripts/check_ir_drop.tcl > $(PNR_DIR)/check_ir_$*.log 2>&1 || (grep -E "^ir_|IR DROP|FAIL" $(PNR_DIR)/check_ir_$*.log; exit 1)
-	grep -E "^ir_|^IR DROP" $(PNR_DIR)/check_ir_$*.log
+# Phony targets take no pattern rule, so each mode has its own.
+ir_check = IR_MODE=$(1) IR_POWER=$(if $(filter func,$(1)),$(abspath $(OWN_POWER))) $(OWN_ENV) $(RUN_PNR) scripts/check_ir_drop.tcl > $(PNR_DIR)/check_ir_$(1).log 2>&1 || (grep -E "^ir_|IR DROP|FAIL" $(PNR_DIR)/check_ir_$(1).log; exit 1); \
+	grep -E "^ir_|^IR DROP" $(PNR_DIR)/check_ir_$(1).log
+
+check-ir-shift: $(PNR_DIR)/$(FINAL_STAGE).odb
+	$(call ir_check,shift)
+
+check-ir-func: $(PNR_DIR)/$(FINAL_STAGE).odb
+	$(call ir_check,func)
 
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))
