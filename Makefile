@@ -23,7 +23,7 @@ PNR_DIR      := $(BUILD)/pnr
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
 # Stage that sign-off reads, and the parasitics an ECO round starts from
 FINAL_STAGE  ?= 6_route
-SPEF_DIR     ?= $(BUILD)/signoff/layout/parasitics
+SPEF_DIR     ?= $(BUILD)/signoff/layout_timing/parasitics
 
 PHONY_STAGES := floorplan pdn pins place clock route
 .PHONY: all synth $(PHONY_STAGES) final layout-check scan-sim check-chains reset-xsim picture gds ci bench early check-floorplan model signoff clean FORCE
