@@ -109,3 +109,15 @@ failure.
   VCD, which it refused for coverage. No workload activity was read.
 - Current density and the shift IR drop at the slow corner were not
   looked at.
+
+5. Make rules of the drop checks
+================================
+
+Until commit ``8d303cf`` both drop checks were served by one pattern rule
+(``check-ir-%``) whose targets were also declared phony. Make applies no
+pattern rule to a phony target, so ``make check-ir-shift``, CI's call of it
+and ``make own-checks`` printed "Nothing to be done" and ran no analysis,
+and CI passed that step without a figure. Each mode now has its own rule.
+On the one-hour route of commit ``4d13f6a`` the rules printed 0.53% (shift)
+and 1.56% (1.25 times the workload), both passes (run record Sign-off,
+section 4).

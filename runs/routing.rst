@@ -186,3 +186,36 @@ iterations had gone 173,583, 129,442, 51,816, 29,846, 16,016, 11,967 and
 6,366 on four threads. The new flow is therefore not yet seen to route
 better, and the sign-off's clock and electrical checks have not been run
 on it.
+
+7. Third routing run
+====================
+
+The flow of commit ``4d13f6a`` (the fences and clocks of ``c37f07f``,
+unchanged since) was taken from the CI sequence's clock stage through the
+route stage twice on eight threads: once with the hour that CI gives the
+route stage (row ``route_third_ci`` of ``runs.csv``), and once without a
+limit (row ``route_third``). Both took the same path pass for pass. The
+router's counts at the start of its iterations were::
+
+    104,497  239,441  112,502  79,395  52,295  25,943  10,988   (1 h: 6,786 left)
+    5,860  4,624  3,523  3,120  2,694  2,431  2,107              (no limit)
+
+against 11,540 after 51 minutes and 3,000 after 2 h 26 min in the second
+run. The route without a limit stood between 1,920 and 2,000 in iteration
+14 after 2 h 55 min and was stopped there, because each iteration of about
+25 minutes took off only 300 violations, so its database was not saved. With the hour of CI, 6,740 of the router's violations were left, 4,300
+of them in the middle open width between slice 3's SRAMs and the channel
+below it (x 1600 to 1900 um, y 1000 to 1400 um), where the fence of the
+add FIFOs of slices 2 and 3 stands under the crossing of the port buses.
+Most of the nets there are buffered add-path nets of slice 3 and the
+packet and interconnect FIFOs of slice 3.
+
+The fences and the clock flow therefore route better than the second run
+at every point of the router's count, but neither route closes, and the
+violations left gather where the port buses meet the fenced FIFOs. The
+middle open width carries the buses to both fences, the fence of slices 2
+and 3 stands directly under that crossing, and the corner above it keeps
+the global routes over capacity (207% in the CI sequence). A next attempt
+would move the crossing away from the fence, for example with the fence of
+slices 2 and 3 beside the open width rather than under it, and be judged
+at global route before a detailed route is started; it has not been run.

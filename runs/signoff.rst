@@ -1,6 +1,6 @@
-=========================
-Whole sign-off, first run
-=========================
+==============
+Whole sign-off
+==============
 
 1. Run
 ======
@@ -94,3 +94,66 @@ throughput miss and the gate-level weight-0 runs would need an RTL change;
 any such change needs a reason from a report, a review or a failing test.
 Coverage runs in CI with the function sign-off, and stays open there for
 as long as run test=weight0 misses its bound.
+
+4. Second run
+=============
+
+The second whole sign-off (``signoff run signoff/gundi_evs.toml
+--record``, signoff 1.6d) ran on the third routing run's one-hour route,
+with the layout, configuration, constraints and testbench of commit
+``4d13f6a`` (run record Routing, section 7). It wrote ``runs/signoff.csv``,
+which is committed as the command wrote it. The run took 2 h 8 min, most of
+it in the kit's DRC deck, beside another route on eight threads. The
+verdict was::
+
+    SIGNOFF FAIL gundi_evs (not signed off): 16 passed; failed: clocks,
+    record; open: bench, coverage, mutants, gatesim, routing, antenna, drc,
+    lvs, parasitics, slack, electrical, goals
+
+Both failures were pending rows with nothing left under them (the clocks
+now pass, and the run wrote the record), so both rows were removed. The
+workload's power was 214.24 mW. ``signoff_excerpts.txt`` holds the lines of
+the report. The following table gives what changed against the first run.
+
+=============  ======================================  ======================================
+Check          First run (00e6a19, 51 min route)       Second run (4d13f6a, 1 h route)
+=============  ======================================  ======================================
+clocks         fail: port registers 0.72 and 0.78 ns   pass, but for the stale pending row
+               from the mean, mux 0 at 512 fF
+constrained,   fail (constraints fixed in 997cd4d)     pass
+exceptions
+slack          setup -1.96 ns, recovery -1.15 ns,      setup -1.46 ns (533 endpoints),
+               hold passes                             recovery -0.68 ns, hold -0.02 ns at
+                                                       the open net, output hold -0.03 ns on
+                                                       ahb_hrdata in shift at the fast corner
+electrical     32 slew, 19 capacitance misses          155 slew, 66 capacitance misses
+antenna        585 nets                                638 nets
+lvs            router shorts, one open net             238 short groups, one open net
+drc            763 Metal2 spacing and more             550 Metal2, 634 Metal3, 310 Metal4 and
+                                                       296 Metal5 spacing, 4 Metal2 width
+=============  ======================================  ======================================
+
+The slew and capacitance misses sit on nets by the notch that the
+unfinished route detours, such as a repair buffer at slice 3's context
+data (847 fF against 300). The output hold miss on ``ahb_hrdata`` is new,
+and its cause has not been traced. No ECO round has been run
+on this layout, because the route is not clean.
+
+The project's own checks on the same layout, with the typical parasitics
+and the instance powers of this run:
+
+======================  =============================================  ======
+Check                   Figure                                         Result
+======================  =============================================  ======
+Hold buffers            1,729 cells, 21,969 um2, 1.15% of 1,907,506    pass
+Utilization over the L  66.2% routed, 64.4% placed, 62.0% at the start  report
+Shift drop              VDD 6.40 mV (0.53%), VSS 6.07 mV (0.51%)        pass
+Drop at 1.25 times      VDD 18.75 mV (1.56%), VSS 18.69 mV (1.56%)      pass
+the workload
+======================  =============================================  ======
+
+The make rules of the two drop checks had never run an analysis before
+commit ``8d303cf`` (a pattern rule serves no phony target, and make printed
+only that nothing was to be done), so the drop figures of the first run
+did not come from these rules. The figures above come from the rules of
+that commit.

@@ -11,77 +11,68 @@ cells and 23 SRAMs on an L-shaped outline of 3497.28 x 2698.92 um.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture is the routed design of the second routing run, from the RTL
-and scripts of commit `00e6a19` (run record Routing, section 4): the
-dispatch ports in the west strip, the queue SRAM column beside them, four
-slices in two pairs of SRAM rows in the south half, the fifth slice and
-the ingress in the north-west quarter, and the 200 um open width under
-the notch corner.
+The picture is the one-hour route of the third routing run, from the RTL,
+scripts and constraints of commit `4d13f6a` (run record Routing, section
+7): the dispatch ports in the west strip, the queue SRAM column beside
+them, four slices in two pairs of SRAM rows in the south half with the
+fenced add FIFOs of slices 0 to 3 in their channels under the middle open
+width, and the fifth slice and the ingress in the north-west quarter. It
+was drawn by `scripts/layout_picture.py` from that route's DEF.
 
 ## Status
 
 The design is **not signed off**. It is routed at full size with scan
-stitched and has been through the whole sign-off once, which found the
-misses listed below. The RTL is frozen at commit `7ab1c56`.
-Each figure names the run and the commit it comes from.
+stitched, and has been through the whole sign-off twice. The second run
+(commit `4d13f6a`, the route that CI makes in its hour) passed 16 checks,
+clocks and the constraint checks among them, and wrote
+`runs/signoff.csv`; the misses below stand in `signoff/pending`. The RTL
+is frozen at commit `7ab1c56`. Each figure names the run and the commit it
+comes from.
 
 | Target (requirements)                          | Measured                                                   | Run |
 |------------------------------------------------|------------------------------------------------------------|-----|
-| About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,937 synthesized at 5 slices, 109,274 routed             | second routing run, 00e6a19 |
-| Utilization 62% over the L                      | 61.9% sized, 64.3% placed, 67.0% routed                    | `check_utilization.tcl`, 00e6a19 |
-| Placed WNS within 5% of the period (-0.39 ns)   | -2.41 ns at placement with ideal clocks (picker first stage); +0.07 ns after the clock tree | second routing run, 00e6a19 |
-| 128 MHz at the slow corner, routed              | setup -1.96 ns (407 endpoints), recovery -1.15 ns (open); 214.85 mW on the workload | whole sign-off, 00e6a19 layout |
-| Hold closed in shift and functional modes       | pass in every mode at every corner                         | whole sign-off, 00e6a19 layout |
-| Hold buffers under 2% of cell area              | 3.70%, 5,338 cells (open); 1.80% on global routes with the flow of c37f07f, not yet routed | `check_hold_area.tcl`, 00e6a19 layout; run record Routing, section 6 |
-| Static drop at the workload (1.6%)              | 13.9 mV, 1.16%                                             | whole sign-off, 00e6a19 layout |
-| Functional drop at 1.25x the workload (2%)      | VDD 21.96 mV (1.83%), VSS 18.23 mV (1.52%)                 | `check_ir_drop.tcl`, 00e6a19 layout |
-| Shift drop, four groups at 50% toggle (2%)      | VDD 6.03 mV (0.50%), VSS 5.13 mV (0.43%)                   | `check_ir_drop.tcl`, 00e6a19 layout |
-| Detailed routing with no violation              | 3,000 left after 2 h 26 min, one open net (open)           | second routing run, 00e6a19 |
-| Antenna, DRC, LVS                               | 585 nets over the antenna ratio; LVS fails on the router's shorts and one open net; DRC fails on the route's spacing faults (763 Metal2 spacing and more) | whole sign-off, 00e6a19 layout |
-| Release to queue write at most 8 cycles         | 8                                                          | sign-off bench, 1eb60a4 |
-| One slice operation every 2 cycles              | 2.32 cycles (open, five attempts, best 2.13)               | sign-off bench, 1eb60a4 |
-| Bench on the gate netlists                      | every run passes on the synthesized and the routed netlist but test=weight0 | whole sign-off, 00e6a19 layout |
-| 16 chains within 5 flops, groups 23 to 27%      | 1,058 to 1,059 flops, 25.0% each                           | second routing run, 00e6a19 |
-| Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks, and by `make equiv EQUIV_STAGE=final` (445 s) | whole sign-off and own proof, 00e6a19 layout |
+| About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,937 synthesized at 5 slices, 105,506 routed             | third routing run, 4d13f6a |
+| Utilization 62% over the L                      | 62.0% at the start, 64.4% placed, 66.2% routed             | `check_utilization.tcl`, 4d13f6a |
+| Placed WNS within 5% of the period (-0.39 ns)   | -0.42 ns at placement with ideal clocks; 0.00 ns after the clock tree; -0.18 ns after repair on global routes | CI sequence, 12185bf (same flow as 4d13f6a) |
+| 128 MHz at the slow corner, routed              | setup -1.46 ns (533 endpoints), recovery -0.68 ns (open); 214.24 mW on the workload | whole sign-off, 4d13f6a one-hour route |
+| Hold closed in shift and functional modes       | -0.02 ns at the one open net's register, -0.03 ns output hold on `ahb_hrdata` in shift at the fast corner (open) | whole sign-off, 4d13f6a one-hour route |
+| Hold buffers under 2% of cell area              | 1.15%, 1,729 cells                                         | `check_hold_area.tcl`, 4d13f6a one-hour route |
+| Static drop at the workload (1.6%)              | VDD 13.8 mV (1.15%), VSS 13.5 mV (1.12%)                   | whole sign-off, 4d13f6a one-hour route |
+| Functional drop at 1.25x the workload (2%)      | VDD 18.75 mV (1.56%), VSS 18.69 mV (1.56%)                 | `make check-ir-func`, 4d13f6a one-hour route |
+| Shift drop, four groups at 50% toggle (2%)      | VDD 6.40 mV (0.53%), VSS 6.07 mV (0.51%)                   | `make check-ir-shift`, 4d13f6a one-hour route |
+| Clock arrival at port registers within 0.5 ns   | passes in every mode and corner                            | whole sign-off, 4d13f6a one-hour route |
+| Detailed routing with no violation              | 6,786 left after one hour, about 1,950 after 2 h 55 min (open) | third routing run, 4d13f6a |
+| Antenna, DRC, LVS                               | 638 nets over the antenna ratio; LVS fails on the router's shorts and one open net; DRC fails on the route's spacing faults (Metal2 to Metal5) | whole sign-off, 4d13f6a one-hour route |
+| Release to queue write at most 8 cycles         | 8                                                          | whole sign-off, 4d13f6a |
+| One slice operation every 2 cycles              | 2.32 cycles (open, five attempts, best 2.13)               | whole sign-off, 4d13f6a |
+| Bench on the gate netlists                      | every run passes on the synthesized and the routed netlist but test=weight0 | whole sign-off, 4d13f6a one-hour route |
+| 16 chains within 5 flops, groups 23 to 27%      | 16,936 flops in 16 chains, 25.0% a group                   | CI sequence, 12185bf |
+| Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks              | whole sign-off, 4d13f6a one-hour route |
 | Coverage 90% of lines and branches              | 99.8% and 99.7% without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
 | Mutants 26 of 30 and 14 of 20                   | 26 of 30 and 19 of 20 without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
-| Whole sign-off                                  | SIGNOFF FAIL: 14 checks pass, 12 fail (DRC and record among them), 4 open | run record Sign-off |
+| Whole sign-off                                  | SIGNOFF FAIL: 16 checks pass; clocks and record failed only on stale pending rows, since removed; 12 open | run record Sign-off, section 4 |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
 - The slice throughput is 2.32 cycles per operation against 2.00. Both
-  add ports are served in order and the hash spreads tags evenly, so the
-  slice with the most work per event paces all five, and the others idle
-  in about 14% of their slots. Four measured changes missed the bound
-  (best 2.13 on the bench seed, run record Slice throughput). The weight-0
-  run fails on the same bound, in RTL and gate-level simulation, which
-  keeps coverage and the mutants open in sign-off.
-- Routing does not close. Half of the 3,000 violations left lie within
-  200 um of the notch corner, where the add FIFOs of slices 0 to 3 and
-  their add registers were strung from the ingress band across the notch's
-  latitude. The antenna, LVS and parasitics misses and most setup misses
-  follow from the unfinished route (run record Routing). The flow of
-  commit `c37f07f` fences those FIFOs in their channels, so that the port
-  buses cross the notch's latitude once. The placement's overflow came
-  out at 0.8% and 1.4% of the die over capacity in two runs, against 1.8%
-  without the fences, with the worst spot at 172% and 208% against 204%
-  (run record Placement, section 5), and after the clock tree and repair
-  the corner's global routes are as full as before (202%); it has not
-  been detail-routed.
-- Hold buffers take 3.70% of the cell area against 2% on the routed
-  layout of `00e6a19`. The scan stitcher had moved SRAM data registers
-  onto other groups' clocks, and the SRAM clock spines were slower on
-  global routes than estimated. With the stitcher of `941fc42` and the
-  clock flow of `c37f07f` the repair on global routes gives 1.80%; the
-  layout has not been routed with them yet.
-- Clock arrival at the port registers spreads 0.72 ns (functional) and
-  0.78 ns (capture) from the mean against 0.5 ns on the layout of
-  `00e6a19`: group clock mux 0 drove 512 fF of wire to distant spine
-  repeaters, which also broke the capacitance and slew limits, and made
-  group 0's tree 0.8 ns late. Commit `c37f07f` puts a repeater beside
-  each mux and balances the group trees again on global routes (within
-  0.12 ns there, run record Routing, section 6); not yet routed or signed
-  off.
+  add ports are served in order, so the slice whose FIFO is full holds
+  them back and the others idle in 9 to 14% of their slots. Five measured
+  changes missed the bound (best 2.13 on the bench seed); the last, an
+  enqueue grant that removes the denials of one start parity together
+  with a dispatch port that loads ahead, gave 2.27 to 2.31 (run record
+  Slice throughput). The weight-0 run fails on the same bound, in RTL and
+  gate-level simulation, which keeps coverage and the mutants open in
+  sign-off.
+- Routing does not close. With the FIFO fences and the clock flow of
+  commit `c37f07f` the router left 6,786 violations after an hour, against
+  11,540 after 51 minutes before, and about 1,950 after 2 h 55 min, where
+  that route was stopped because it fell by only 300 an iteration. Two
+  thirds of the hour's violations lie in the middle open width between
+  slice 3's SRAMs and the channel below, where the port buses to the add
+  FIFOs of slices 0 to 3 cross the notch's latitude above the fence of
+  slices 2 and 3 (run record Routing, section 7). Antenna, LVS, DRC,
+  parasitics, most setup misses and the slew and capacitance misses follow
+  from the unfinished route, and no ECO round has been run on it.
 - With five slices the tag hash reaches only 384 of the 512 contexts of
   slice 0, which the testbench found; the specification does not state it.
 - The locked limits set the cell ceiling at twice the planned size
@@ -116,16 +107,14 @@ detailed routing, with the router given an hour, the early sign-off on
 the placed DEF, the floorplan, chain, scan shift and four-state reset
 checks, the layout part of the sign-off on the routed final stage, the
 hold-buffer, utilization and shift drop checks, and the proof that the
-final netlist equals the RTL. The first CI run with routing (commit
-`af1943d`) stopped after 5,709 s in the layout part of the sign-off,
-whose sdc, constrained and exceptions checks failed on its one-hour
-route; the items were not in the part of the log that was kept. The same
-constraints pass those checks on the second route (full run, 37 min) and
-on the same flow's global-route DEF (early run). Commit `05b2f02` defines
-the shift clocks on the divider registers themselves, since a repair
-buffer ahead of one group mux had left the other mux's shift clock
-undefined; whether this was the CI failure is not known until CI runs
-again.
+final netlist equals the RTL. The layout part of the sign-off runs in
+two parts, the routing checks and then the timing checks on the
+extracted parasitics, and each part prints its failed and open items
+again at its end. CI runs of commits `af1943d` and `4d13f6a` failed the
+constraint checks on their one-hour routes with the items cut from the
+kept log; the whole sign-off passes them on a local one-hour route of
+`4d13f6a` (run record Sign-off, section 4), and the cause in CI has not
+been found.
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
