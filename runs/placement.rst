@@ -143,3 +143,15 @@ section 6) the corner spot came back to 202%, with 1,123 gcell edges short
 against 557 without the fences: the repair's buffers and the push buses
 that now run down the middle open width to channel A fill it. Detailed
 routing of this placement has not been run.
+
+The third routing run (run record Routing, section 7) left most of its
+violations over the fence of slices 2 and 3, under the crossing of the
+port buses. One variant moved that fence east of the middle open width,
+its west edge 20 um inside slice 3's EVB column, with the other fence
+unchanged (four threads, from the synthesized netlist of ``4d13f6a``,
+row ``fifo_fence_b_east``). It placed with 4.9% of the die over 100%, a
+worst spot of 256% at (2074, 1282) um, 11,115 edges short and 16,537
+tracks over 115%, against 1.4%, 208%, 707 and 2,489 for the committed
+fence in the CI sequence. The buses then run on to the fence under the
+EVB column, whose Metal2 and Metal4 the SRAMs block, so the variant was
+stopped at placement and not taken.

@@ -215,7 +215,9 @@ at every point of the router's count, but neither route closes, and the
 violations left gather where the port buses meet the fenced FIFOs. The
 middle open width carries the buses to both fences, the fence of slices 2
 and 3 stands directly under that crossing, and the corner above it keeps
-the global routes over capacity (207% in the CI sequence). A next attempt
-would move the crossing away from the fence, for example with the fence of
-slices 2 and 3 beside the open width rather than under it, and be judged
-at global route before a detailed route is started; it has not been run.
+the global routes over capacity (207% in the CI sequence). Moving that
+fence east of the open width made the placement far worse (run record
+Placement, section 5). The crossing itself needs more vertical room at the
+notch's latitude than the 210 um middle open width gives beside slice 3's
+SRAMs, which the floorplan can only give by moving SRAMs; no such
+floorplan has been placed.
