@@ -155,3 +155,23 @@ tracks over 115%, against 1.4%, 208%, 707 and 2,489 for the committed
 fence in the CI sequence. The buses then run on to the fence under the
 EVB column, whose Metal2 and Metal4 the SRAMs block, so the variant was
 stopped at placement and not taken.
+
+A second variant widened the middle open width at the notch's latitude
+instead: slice 3's EVA stood 60 um further west (middle open width 270 um
+beside it, west open width 122 um), with the soft blockages of that row
+moved with it (four threads, row ``sram_eva3_west60``). At placement it
+looked better (0.6% of the die over 100%, worst spot 131%, WNS +0.02 ns),
+but after the clock tree and the repair on global routes it stood where
+the committed floorplan stands at the same point of the CI sequence:
+
+==================================  ===========  =============  ==============  ===========  =========
+Global routes after repair          Over 100%    Worst spot     Tracks > 115%   Edges short  WNS (ns)
+==================================  ===========  =============  ==============  ===========  =========
+Committed floorplan (CI sequence)   1%           200%           4,730           1,068        -0.18
+Slice 3's EVA 60 um west            2%           202%           4,272           817          -0.39
+==================================  ===========  =============  ==============  ===========  =========
+
+The worst spots moved to the channel-side corners of slice 3's SRAMs
+(1555, 1123 and 1872, 1123 um), where the buses enter channel B. The gain
+is within the spread between runs, so the variant was not taken and was
+not detail-routed.
