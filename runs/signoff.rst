@@ -135,8 +135,12 @@ drc            763 Metal2 spacing and more             550 Metal2, 634 Metal3, 3
 
 The slew and capacitance misses sit on nets by the notch that the
 unfinished route detours, such as a repair buffer at slice 3's context
-data (847 fF against 300). The output hold miss on ``ahb_hrdata`` is new,
-and its cause has not been traced. No ECO round has been run
+data (847 fF against 300). The output hold miss on ``ahb_hrdata`` is new.
+The shift mode times those outputs against a register at the mean clock
+arrival, which on this layout is one of slice 4 (its clock at 1.57 ns at
+the fast corner), while the fabric registers that drive them are clocked
+at 1.30 ns. Their data reaches the pins at 1.56 ns through one delay cell,
+27 ps short of the 1.59 ns required. No ECO round has been run
 on this layout, because the route is not clean.
 
 The project's own checks on the same layout, with the typical parasitics
