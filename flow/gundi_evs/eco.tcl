@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $project_dir flow lib wires.tcl]
 
 load_stage 6_route 1
 
@@ -59,6 +60,7 @@ global_route -end_incremental
 # Route and fill
 # ----------------------------------------------------------------------------
 detailed_route -output_drc [file join $::env(BUILD_DIR) reports eco_drc.rpt]
+puts "wires removed from nets that miss their driver: [drop_unreachable_wires]"
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 

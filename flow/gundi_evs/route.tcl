@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $project_dir flow lib wires.tcl]
 source [file join $project_dir flow lib clocks.tcl]
 
 load_stage 5_clock 1
@@ -108,6 +109,7 @@ if {[info exists ::env(ROUTE_DEADLINE)]} {
     set route_limit [list -droute_time_limit [expr {max(600, $::env(ROUTE_DEADLINE) - [clock seconds])}]]
 }
 detailed_route -output_drc [file join $::env(BUILD_DIR) reports route_drc.rpt] {*}$route_limit
+puts "wires removed from nets that miss their driver: [drop_unreachable_wires]"
 
 stage_save 6_route
 
