@@ -221,3 +221,34 @@ Placement, section 5). The crossing itself needs more vertical room at the
 notch's latitude than the 210 um middle open width gives beside slice 3's
 SRAMs, which the floorplan can only give by moving SRAMs; no such
 floorplan has been placed.
+
+8. Open wires and CI's timing checks
+====================================
+
+CI's layout sign-off failed sdc, constrained and exceptions on the
+one-hour routes of commits ``af1943d`` and ``4d13f6a``, with the items cut
+from the kept log. A local run of the CI sequence at commit ``5f0c262``,
+whose layout sign-off prints its items again at its end, failed the same
+way (row ``ci_sequence_5f0c262``)::
+
+    error run: openroad exited with 1: [ERROR STA-1670] .../parasitics/slow_1p08V_125C.spef
+    line 3359249, syntax error
+
+The router had left net ``net10875`` with a wire that no longer reached
+its driver (``rebuffer10875/X``). Extraction could not order it (ODB-0395,
+RCX-0114) and wrote the net with an empty connection section, which the
+timer cannot read, so every timing check of that run stopped. The whole
+sign-off of the other one-hour route (section 7) had no such net, which is
+why it passed these checks.
+
+The route and ECO stages now remove the wire of any net that cannot be
+ordered from its driver after detailed routing (``flow/lib/wires.tcl``),
+so that the net counts as open, as the routing, LVS and parasitics checks
+report it, and the rest of the layout is timed. On the database of that
+run it removed the wire of ``net10875`` alone, and the timing part of the
+layout sign-off then ran through: lock, design, clocks (30 of 30),
+sdc (31 of 31), constrained (26 of 26) and exceptions (3 of 3) passed, and
+slack stayed open on its pending row (setup -2.15 ns, from slice 3's add
+FIFO head into its add register, and the recovery and shift output hold
+misses of section 7's route). The route stage itself has not yet been run
+with the change; a new one-hour route can leave other nets open.

@@ -112,9 +112,12 @@ two parts, the routing checks and then the timing checks on the
 extracted parasitics, and each part prints its failed and open items
 again at its end. CI runs of commits `af1943d` and `4d13f6a` failed the
 constraint checks on their one-hour routes with the items cut from the
-kept log; the whole sign-off passes them on a local one-hour route of
-`4d13f6a` (run record Sign-off, section 4), and the cause in CI has not
-been found.
+kept log. A local run of the CI sequence showed the cause: the router had
+left one net with a wire that no longer reached its driver, extraction
+wrote that net with no connections, and the timer could not read the
+parasitics, which stopped every timing check. The route stage now removes
+such wires, so that the net counts as open, and the layout is timed
+(run record Routing, section 8).
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
