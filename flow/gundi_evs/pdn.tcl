@@ -31,7 +31,11 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -pitch 45.6 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 8.0  -pitch 45.6 -offset 10.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Each rail stack has two cuts a level. Stacks as wide as the strap closed
+# 12 Metal2 and Metal4 tracks under every strap, a quarter of the vertical
+# routing, while a rail's share of the current needs only a few cuts.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # ----------------------------------------------------------------------------
