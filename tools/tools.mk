@@ -17,6 +17,8 @@ EQUIV_TOOL  := eqcheck
 RUN_SYNTH    = $(SYNTH_TOOL) tools/synth.tcl
 # layout: run one stage script of flow/ and exit
 RUN_PNR      = $(PNR_TOOL) -exit
+# layout: extraction keeps its parasitics over shorts and opens of the route
+PNR_EXTRACT  = -allow_connection_faults
 # simulation: compile and run a file list at once, threads pinned
 RUN_SIM      = $(SIM_TOOL) sim --threads 2
 # equivalence: run a job file
