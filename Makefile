@@ -16,7 +16,9 @@ export TMPDIR := /tmp
 RTL_FILES    := $(shell python3 -c 'import json;print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_SDC    := constraints/gundi_evs_flow.sdc
 SDC_FILES    := $(wildcard constraints/*.sdc)
-FLOW_FILES   := $(wildcard flow/lib/*.tcl flow/gundi_evs/*.tcl scripts/scan_common.tcl)
+# The hand-off scripts only read the final stage, so no stage waits on them.
+HANDOFF_TCL  := flow/gundi_evs/handoff.tcl flow/gundi_evs/handoff_sdc.tcl flow/gundi_evs/timing_view.tcl
+FLOW_FILES   := $(filter-out $(HANDOFF_TCL),$(wildcard flow/lib/*.tcl flow/gundi_evs/*.tcl scripts/scan_common.tcl))
 
 SYNTH_DIR    := $(BUILD)/synth
 PNR_DIR      := $(BUILD)/pnr
@@ -26,7 +28,7 @@ FINAL_STAGE  ?= 6_route
 SPEF_DIR     ?= $(BUILD)/signoff/layout_timing/parasitics
 
 PHONY_STAGES := floorplan pdn pins place clock route
-.PHONY: all synth $(PHONY_STAGES) final layout-check scan-sim check-chains reset-xsim picture gds ci bench early check-floorplan model signoff clean FORCE
+.PHONY: all synth $(PHONY_STAGES) final layout-check scan-sim check-chains reset-xsim picture gds handoff ci bench early check-floorplan model signoff clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -248,4 +250,64 @@ ci: bench place early check-floorplan check-chains scan-sim reset-xsim
 	$(MAKE) equiv EQUIV_STAGE=final
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/signoff $(BUILD)/handoff
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views of the final stage for chip integration. The abstract, the netlist
+# and the parasitics of every corner come from one session. Each timing
+# view and each mode's flat constraints are a session of their own, so
+# that make -j writes them side by side.
+HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_MODES    := func shift capture
+HANDOFF_CORNERS  := slow typ fast
+HANDOFF_SPEF     := $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.spef)
+HANDOFF_LAYOUT   := $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF)
+HANDOFF_TIMING   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_$(mode)_%.lib))
+HANDOFF_SDC      := $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(TOP)_%.sdc)
+HANDOFF_VIEWS    := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF_SDC)
+HANDOFF_CHECKS   := $(PNR_DIR)/check_abstract.log $(HANDOFF_MODES:%=$(PNR_DIR)/check_sdc_%.log)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	@for view in $(HANDOFF_VIEWS); do \
+	    if [ ! -s $$view ]; then echo "handoff: $$view is missing or empty"; exit 1; fi; \
+	done
+	ls -l $(HANDOFF_VIEWS)
+	grep -hE "^(abstract|obstructions|pins|ABSTRACT|$(TOP)_.*sdc on|HANDOFF)" $(HANDOFF_CHECKS)
+
+$(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/$(FINAL_STAGE).gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_LAYOUT) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/gundi_evs/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) EXTRACT_OPTIONS="$(PNR_EXTRACT)" \
+	$(PNR_ENV) $(RUN_PNR) flow/gundi_evs/handoff.tcl > $(PNR_DIR)/handoff.log 2>&1 || (tail -20 $(PNR_DIR)/handoff.log; exit 1)
+
+# Timing view of one mode and corner, named $(TOP)_MODE_CORNER.lib
+view_mode   = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb $(HANDOFF_SPEF) $(SDC_FILES) flow/gundi_evs/timing_view.tcl
+	STAGE=$(FINAL_STAGE) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$(call view_corner,$*).spef) VIEW_FILE=$(abspath $@) \
+	$(PNR_ENV) $(RUN_PNR) flow/gundi_evs/timing_view.tcl > $(PNR_DIR)/view_$*.log 2>&1 || (tail -20 $(PNR_DIR)/view_$*.log; exit 1)
+	test -s $@
+
+# Flat constraints of one mode, named $(TOP)_MODE.sdc
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(SDC_FILES) flow/gundi_evs/handoff_sdc.tcl
+	STAGE=$(FINAL_STAGE) SDC_MODE=$* SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_slow.spef) SDC_FILE=$(abspath $@) \
+	$(PNR_ENV) $(RUN_PNR) flow/gundi_evs/handoff_sdc.tcl > $(PNR_DIR)/sdc_$*.log 2>&1 || (tail -20 $(PNR_DIR)/sdc_$*.log; exit 1)
+	test -s $@
+
+# Checks of the views, each log kept only when its check passes
+$(PNR_DIR)/check_abstract.log: $(HANDOFF_DIR)/$(TOP).lef $(PNR_DIR)/$(FINAL_STAGE).odb scripts/check_abstract.tcl
+	ABSTRACT=$(abspath $<) DEF=$(abspath $(PNR_DIR)/$(FINAL_STAGE).def) \
+	$(PNR_ENV) $(RUN_PNR) scripts/check_abstract.tcl > $@.new 2>&1 || (grep -E "^(ABSTRACT|obstruction)" $@.new || tail -5 $@.new; exit 1)
+	mv $@.new $@
+
+$(PNR_DIR)/check_sdc_%.log: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v scripts/check_handoff_sdc.tcl
+	SDC=$(abspath $<) HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) \
+	$(PNR_ENV) $(RUN_PNR) scripts/check_handoff_sdc.tcl > $@.new 2>&1 || (grep -E "^HANDOFF" $@.new || tail -5 $@.new; exit 1)
+	mv $@.new $@

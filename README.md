@@ -131,11 +131,88 @@ such wires, so that the net counts as open, and the layout is timed
 | `make model`        | the two Murphi models (outside CI, needs `rumur`)       |
 | `make picture`      | `runs/layout_place.png` from the placed DEF             |
 | `make equiv`        | equivalence of the placed (or, with `EQUIV_STAGE=final`, the final) netlist and the RTL |
+| `make handoff`      | hand-off views of the final stage into `build/handoff`  |
 
 A stage is redone when the content of its inputs changes. The block needs
 the installed `signoff` command (the project's sign-off), the IHP SG13G2 PDK
 in `$PDK_ROOT`, the platform files in `$FLOW_HOME`, KLayout, Verilator and
 the implementation tools listed in `tools/README.rst`.
+
+## Hand-off views
+
+`make handoff` writes the views for chip integration from the final stage
+into `build/handoff/`, checks the abstract and the constraints, and fails
+if a view is missing or empty or a check fails. The following table lists
+the views.
+
+| View        | File                                              | How it is made |
+|-------------|---------------------------------------------------|----------------|
+| Layout      | `gundi_evs.gds`                                   | the final stage's GDS with the cell and SRAM layouts merged, as `make gds` writes it |
+| Abstract    | `gundi_evs.lef`                                   | `write_abstract_lef` on the final stage, then an OVERLAP outline of the L and every obstruction clipped to it (`flow/gundi_evs/handoff.tcl`) |
+| Netlist     | `gundi_evs.v`                                     | `write_verilog` of the final stage, filler cells left out (same session) |
+| Parasitics  | `gundi_evs_slow.spef`, `_typ.spef`, `_fast.spef`  | one extraction with the platform's rules and the technology LEF's via resistances, slow and fast scaled as an estimate (same session) |
+| Timing      | `gundi_evs_MODE_CORNER.lib`                       | `write_timing_model` for func, shift and capture at slow, typ and fast, one session each (`flow/gundi_evs/timing_view.tcl`). Slow and fast are estimates. |
+| Constraints | `gundi_evs_func.sdc`, `_shift.sdc`, `_capture.sdc` | `write_sdc` after the mode's constraints are read on the final stage with the slow parasitics, one session each (`flow/gundi_evs/handoff_sdc.tcl`) |
+
+The abstract writer takes the die's bounding box for the block and
+obstructs the notched quarter on every layer. The script therefore adds
+the L, taken from the die outline in the database, as OVERLAP rectangles
+and clips every obstruction to it. An obstruction that crosses an edge of
+the notch is cut back to the L, and one wholly inside the notch is
+dropped, so the top can place and route in the notch. On the route
+named below, 321 of the writer's 12,681 obstructions were clipped and 12
+were dropped.
+
+The platform's extraction rules are nominal, so the typical file is the
+extraction itself. As a corner estimate, the slow and fast files carry 12%
+more and 12% less capacitance, and differ from the typical file only in
+their capacitance unit. The slow and fast timing views are built on these
+files and are estimates as well.
+
+Each timing view is written in a session that defines only its own
+corner, because with a second corner in the session the fast view can
+take the slow corner's delays. The session reads that corner's
+parasitics and the mode's constraints without the `set_driving_cell`
+lines, since the top drives the ports with its own cells. Arcs count
+from the clock ports and include the block's clock tree. The shift views
+relate every arc to `test_clk`, and the group clocks that the block
+divides from it, with their offsets, stand only in the shift constraints.
+The models leave out path exceptions that are given with `-through` or
+`-to`, so a view can be tighter than the block's own sign-off.
+
+The constraints files are flat. Clocks, case analysis, port budgets and
+exceptions stand in them as plain commands, and they source no other
+file. They keep the `set_driving_cell` lines of the block's own
+constraints. The port budgets count from the clock arrival of one
+register, which each file names with `-reference_pin`. Which register
+that is depends on the parasitics, so the files are written at the slow
+corner.
+
+Two scripts check the views, and `make handoff` runs them. The following
+table gives what they require and what they found on that route.
+
+| Check                          | Requires                                                          | Result |
+|--------------------------------|-------------------------------------------------------------------|--------|
+| `scripts/check_abstract.tcl`   | read back with the technology LEF alone, the die's size, OVERLAP equal to the DEF's die outline, no obstruction or pin shape outside the L, every port of the DEF as a pin, a power and a ground pin | PASS: 3497.28 x 2698.92 um, OVERLAP of 2 rectangles over 7,112,477 um2, 12,669 obstructions and no obstruction or pin shape outside the L, 1,942 signal pins with VDD and VSS |
+| `scripts/check_handoff_sdc.tcl` | each mode's file read back in a fresh session on `gundi_evs.v` with no `source` line, error or warning (an object that the netlist lacks is a warning) | PASS in func, shift and capture on 105,529 cells, seven clocks in each |
+
+Note that the views carry the status of the route they come from. The
+extraction keeps its parasitics despite shorts and opens, so that a route
+that is not clean still gives views.
+
+The figures of this section come from the one-hour route of the CI
+sequence at commit `5f0c262` (row `ci_sequence_5f0c262` of
+`runs/runs.csv`), on which `make -j3 handoff` with one thread a session
+took 7 min 9 s. The following table gives each session.
+
+| Session                                  | Wall time   | Peak memory | Output size |
+|------------------------------------------|-------------|-------------|-------------|
+| Abstract, netlist and three parasitics   | 64 s        | 0.9 GB      | LEF 13.1 MB, netlist 14.5 MB, SPEF 303 MB each |
+| Timing view, one mode and corner         | 83 to 106 s | 1.1 GB      | 4.9 to 5.5 MB each |
+| Flat constraints, one mode               | 57 to 85 s  | 1.1 GB      | 0.83 MB each |
+| Abstract check                           | 9 s         | 0.1 GB      | -           |
+| Constraints check, one mode              | about 2 s   | 0.2 GB      | -           |
+| GDS copy                                 | under 1 s   | -           | 193 MB      |
 
 ## Repository
 
