@@ -102,7 +102,10 @@ R16  Under the sustained workload one slice is       medium    None in the RTL. 
      port's head waits for that slice, the other               reach 2.01 to 2.25. Each slice still gets the
      slices run out of adds and idle in 14% of                 same share of each in-order port, so the slice
      their slots, and the slowest reaches 2.32                 with the most work per event paces all of
-     cycles per operation against 2.00                         them (the run record Slice throughput)
+     cycles per operation against 2.00                         them. A dispatch port with two event
+                                                               registers cuts the core loop from 22 to 14
+                                                               cycles, and the in-order add ports then pace
+                                                               the slices (the run record Slice throughput)
 ===  ==============================================  ========  ==============================================  ==========================================
 
 

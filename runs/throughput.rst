@@ -234,15 +234,137 @@ buffer. Each dispatch port grows by 49 cells (16 registers), 784 in all. The
 cost of about 6,750 cells, over 6% of the planned size, buys no measurable
 gain, and nothing was taken into the RTL.
 
-5. Open
+5. Dispatch port with two event registers
+=========================================
+
+5.1 Core loop of the reference
+------------------------------
+
+The slice probe of section 4.1 was extended by the dequeues, the port loads
+and the dispatch transfers of every core, and bound into the sign-off bench
+on commit ``02e01c3``. On seed 1 of the workload every core took one event
+per 22.18 cycles, and each take found a stored handle in its queue. Of these
+cycles 1.11 are offered, 2.53 held until the release is accepted and 17.52
+from the dequeue to the port load, of which the dispatch request waits 8.52
+at a slice. The remaining cycle is the wait for the dequeue. This confirms
+the loop of section 2.2.
+
+5.2 Change
+----------
+
+Each dispatch port was given a second event register behind the port
+register, and the queue manager was allowed to keep two events dequeued and
+not yet taken for each core (a two-bit count in place of the wait for the
+load). The dispatch-outstanding bit clears when a slice takes the request,
+so the next dequeue no longer waits for the transfer. The next request of a
+core is shown only after the previous one was taken, so its event returns at
+least six cycles later and two events for one core never meet on the return
+buses. An event that waits in a register is offered at the release edge of
+the held event, or one edge later, on the parity of its load edge. The
+holder entry is written at the dispatch transfer, and the depth of a core
+falls when the core takes the event, so that events in the registers count
+in the group limits.
+
+The change needs a port change between the dispatch ports and the queue
+manager at the top level. ``can_take`` is removed and ``loaded`` is replaced
+by a take pulse. A second form adds a ``holding`` output and sends the
+second event only while the core holds one (section 5.4).
+
+5.3 Figures
+-----------
+
+The first form was measured with the probe bench, which gives the same
+figures as the sign-off bench (2.32 and 2.29 on the reference). Its sign-off
+bench run gave 2.36 on the workload and failed ``+test=full``. The second
+form was run through the sign-off bench in a copy of the repository, with
+seeds 2 to 5 on the bench binary that the sign-off builds (``+seed=N``). The
+following table gives the slowest slice of each run.
+
+===============================  ============================  ============================
+Change                           Workload, seeds 1 to 5        Weight0, seeds 1 to 5
+===============================  ============================  ============================
+None (commit ``02e01c3``)        2.32 2.33 2.31 2.38 2.36      2.29 2.29 2.32 2.32 2.29
+Two events per core              2.36 2.37 2.37 2.39 2.40      2.36 2.42 2.40 2.39 2.38
+Second event while core holds    2.35 2.33 2.31 2.33 2.29      2.33 2.32 2.31 2.33 2.32
+===============================  ============================  ============================
+
+The probe gives the following figures of the workload, on seeds 1 to 5
+unless a seed is named. The loop is the time between two dequeues of one
+core while its queue held a stored handle throughout, which is the rate that
+a core with a backlog can reach.
+
+===============================  ==============  ==============  ==============
+Item                             Reference       Two events      Second event
+                                                 per core        while holding
+===============================  ==============  ==============  ==============
+Loop (cycles)                    22.1 to 22.3    13.5 to 14.1    21.4 to 21.7
+Stored handle present            100%            26 to 27%       93 to 100%
+Events in the block at the end   1,224 to 1,728  26 to 37        88 to 208
+Add transfers a cycle, per port  0.38 to 0.39    0.36 to 0.37    0.36 to 0.38
+Dequeue to port load, seed 1     17.52           18.66           19.58
+Request wait at slice, seed 1    8.52            9.67            10.59
+Add ports not ready, seed 1      61%             63%             62 and 64%
+===============================  ==============  ==============  ==============
+
+Every other bench run passed with the second form, and the release to queue
+figure stayed at 8 cycles. The first form fails ``+test=full`` as follows::
+
+    fail run/test=full: packet input port stopped with 485 entries used in the fullest slice
+
+Synthesized alone at the slow corner with the flow of section 4.3, the
+dispatch port grows from 563 to 991 cells (130 to 256 registers) and the
+queue manager from 7,253 to 7,486 cells (999 to 1,031 registers). The
+sixteen ports and the queue manager add about 7,080 cells. With 1 ns of
+input delay, the latest path of the port arrives at 3.96 ns, from the core
+field of a return bus through the load decode into ``first_full``. The
+synthesis estimate of the layout leaves 0.77 ns on the path from
+``first_full`` through the shift select of the 96 data bits. The latest path
+of the queue manager arrives at 6.75 ns, from ``enq_core`` through the
+enqueue grant into a depth counter as before (6.83 ns on the reference).
+
+5.4 Findings
+------------
+
+With two events per core the loop falls to about 14 cycles, well under the
+18.6 that 2.00 needs, but the add ports then pace the slices as in section
+2.3. The cores drain the block to a few dozen events, their queues hold a
+stored handle in only a quarter of the cycles, and the ports still take 0.36
+to 0.37 events a cycle each against about 0.43 that 2.00 needs. Every slice
+again idles in 9 to 15% of its slots on seed 1, and the figure rises
+slightly because more dispatch requests meet the adds at the slices.
+
+The first form also keeps a second event in the port of a stalled core. Its
+slice entry is free while the event is not yet offered, so the packet input
+port takes up to 16 more events than the testbench allows for the room check
+(at most 483 events not yet offered in the fullest slice). Sending the
+second event only while the core holds one keeps ``+test=full`` within the
+bound, but the testbench's cores release within 3 cycles, long before the
+next event arrives, so the second request is seldom made and the loop
+returns to about 21.5 cycles.
+
+The port buffers and class order of the fourth row of section 3 (dispatches
+and releases first, adds next when their FIFO blocks a port, retries last)
+were also run with the first form on the probe bench, seeds 1 to 5. They
+gave 2.05 2.10 2.03 2.25 2.23 on the workload and 2.07 2.13 2.01 2.01 2.12
+on weight0. The slices idled in at most 2.3% of their slots on seed 1, but
+1,700 to 2,900 slots of each slice went to retries, and the cores still took
+0.72 events a cycle. The other bench runs were not made with this
+combination.
+
+None of these changes was taken into the RTL. The candidates are kept
+outside the repository.
+
+6. Open
 =======
 
 A buffer at the ingress only moves the point at which the busiest slice
 paces the ports, and no class order reaches 2.00 in a steady state. An even
-enqueue grant, alone or with a dispatch port that loads ahead, leaves every
-slice with the same work per event but does not raise the rate of the
-in-order add ports, and the core loop stays above 18.6 cycles while the next
-dequeue waits for the transfer (section 4). A loop of 18.6 cycles needs the
-wait at the slice cut to about 6 cycles or a second event register in each
-port, and the ports need a slice with a full FIFO to stop holding back the
-events behind it. The bound stays listed in ``signoff/pending``.
+enqueue grant leaves every slice with the same work per event but does not
+raise the rate of the in-order add ports (section 4). A dispatch port that
+holds two events takes the core loop to about 14 cycles (section 5), but the
+in-order add ports then set the rate, the block runs nearly empty and every
+slice idles in 9 to 15% of its slots. The bound needs both a core loop under
+18.6 cycles and add ports in which a slice with a full FIFO no longer holds
+back the events behind it. The second event register costs about 7,000
+cells, over 6% of the planned size, and its event must count against the
+room of its slice. The bound stays listed in ``signoff/pending``.
