@@ -23,11 +23,11 @@ FLOW_FILES   := $(filter-out $(HANDOFF_TCL),$(wildcard flow/lib/*.tcl flow/gundi
 SYNTH_DIR    := $(BUILD)/synth
 PNR_DIR      := $(BUILD)/pnr
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
-# Stage that sign-off reads, and the parasitics an ECO round starts from
-FINAL_STAGE  ?= 6_route
+# Stage that sign-off reads: the ECO round on the routed design
+FINAL_STAGE  ?= 7_eco
 SPEF_DIR     ?= $(BUILD)/signoff/layout_timing/parasitics
 
-PHONY_STAGES := floorplan pdn pins place clock route
+PHONY_STAGES := floorplan pdn pins place clock route eco
 .PHONY: all synth $(PHONY_STAGES) final layout-check scan-sim check-chains reset-xsim picture gds handoff ci bench early check-floorplan model signoff clean FORCE
 all: place
 
@@ -130,9 +130,10 @@ gds: $(PNR_DIR)/$(FINAL_STAGE).gds
 $(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb
 	STAGE=$* $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/gds.tcl > $(PNR_DIR)/$*_gds.log 2>&1 || (tail -20 $(PNR_DIR)/$*_gds.log; exit 1)
 
-# ECO round on the routed stage, with the parasitics of a sign-off run
+# ECO round on the routed stage, timed on its own extraction
+eco: $(PNR_DIR)/7_eco.odb
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/6_route.odb
-	SPEF_DIR=$(abspath $(SPEF_DIR)) $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/eco.tcl > $(PNR_DIR)/7_eco.log 2>&1 || (tail -30 $(PNR_DIR)/7_eco.log; exit 1)
+	EXTRACT_OPTIONS="$(PNR_EXTRACT)" $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/eco.tcl > $(PNR_DIR)/7_eco.log 2>&1 || (tail -30 $(PNR_DIR)/7_eco.log; exit 1)
 
 # The stage that sign-off reads
 final: $(PNR_DIR)/final.def $(PNR_DIR)/final.gds
@@ -236,14 +237,17 @@ model:
 
 # CI runs the function sign-off, the layout at full size to the routed
 # final stage with the checks that need no workload power, and the proof
-# that the final netlist equals the RTL. Its router has an hour.
+# that the final netlist equals the RTL. Its router has an hour, and half
+# an hour more in the ECO round.
 CI_ROUTE_BUDGET_S ?= 3600
+CI_ECO_BUDGET_S   ?= 1800
 # An own check that misses passes CI only where signoff/pending lists it
 # as a project row own:NAME with its figure and cause.
 listed = (grep -q '^own:$(1) ' signoff/pending && echo "$(1): missed, listed in signoff/pending")
 
 ci: bench place early check-floorplan check-chains scan-sim reset-xsim
 	$(MAKE) route ROUTE_BUDGET_S=$(CI_ROUTE_BUDGET_S)
+	$(MAKE) eco ROUTE_BUDGET_S=$(CI_ECO_BUDGET_S)
 	$(MAKE) layout-check
 	$(MAKE) check-hold-area || $(call listed,hold_area)
 	$(MAKE) check-utilization check-ir-shift
@@ -280,7 +284,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/$(FINAL_STAGE).gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_LAYOUT) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/gundi_evs/handoff.tcl
+$(HANDOFF_LAYOUT) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/gundi_evs/handoff.tcl flow/lib/extract.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) EXTRACT_OPTIONS="$(PNR_EXTRACT)" \
 	$(PNR_ENV) $(RUN_PNR) flow/gundi_evs/handoff.tcl > $(PNR_DIR)/handoff.log 2>&1 || (tail -20 $(PNR_DIR)/handoff.log; exit 1)

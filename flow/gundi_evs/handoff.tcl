@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $project_dir flow lib extract.tcl]
 
 set stage   $::env(STAGE)
 set out_dir $::env(HANDOFF_DIR)
@@ -183,64 +184,10 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The platform's wire values, which every stage reads, also set the via
-# resistances in the database, to a tenth of the technology LEF's. The
-# extraction rules hold no via resistance, so the LEF's values are put
-# back first.
-set channel [open [lindex $lef_files 0]]
-set technology [read $channel]
-close $channel
-
-set tech [ord::get_db_tech]
-set layer NULL
-set restored 0
-foreach line [split $technology \n] {
-    if {[regexp {^LAYER (\S+)\s*$} $line -> name]} {
-        set layer [$tech findLayer $name]
-    } elseif {[regexp {^END\M} $line]} {
-        set layer NULL
-    } elseif {$layer ne "NULL" && [$layer getType] eq "CUT"
-              && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        $layer setResistance $ohms
-        puts "via resistance [$layer getName]: $ohms ohm"
-        incr restored
-    }
-}
-if {$restored == 0} {
-    error "no via resistance found in [lindex $lef_files 0]"
-}
-
-# The route still has shorts and opens. The build passes the options
+# The route may still hold shorts and opens. The build passes the options
 # under which extraction keeps its result despite them.
 set extract_options [expr {[info exists ::env(EXTRACT_OPTIONS)] ? $::env(EXTRACT_OPTIONS) : ""}]
-extract_parasitics {*}$extract_options \
-    -ext_model_file [file join $platform_dir rcx_patterns.rules]
-
-set nominal [file join $out_dir gundi_evs_typ.spef]
-write_spef $nominal
-
-# The platform's extraction rules are nominal. As a corner estimate, the
-# slow and fast files carry 12% more and 12% less capacitance, and they
-# differ from the typical file in the capacitance unit alone.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-    set source [open $nominal]
-    set target [open [file join $out_dir gundi_evs_$corner.spef] w]
-    set found 0
-    while {[gets $source line] >= 0} {
-        if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-            puts $target "*C_UNIT $scale PF"
-            set found 1
-            break
-        }
-        puts $target $line
-    }
-    fcopy $source $target
-    close $source
-    close $target
-    if {!$found} {
-        error "no *C_UNIT 1 PF line in $nominal"
-    }
-}
+extract_corners $out_dir gundi_evs $extract_options
 
 # ----------------------------------------------------------------------------
 # Summary
