@@ -237,10 +237,10 @@ model:
 
 # CI runs the function sign-off, the layout at full size to the routed
 # final stage with the checks that need no workload power, and the proof
-# that the final netlist equals the RTL. Its router has an hour, and half
-# an hour more in the ECO round.
+# that the final netlist equals the RTL. Its router has an hour, and an
+# hour more in the ECO round.
 CI_ROUTE_BUDGET_S ?= 3600
-CI_ECO_BUDGET_S   ?= 1800
+CI_ECO_BUDGET_S   ?= 3600
 # An own check that misses passes CI only where signoff/pending lists it
 # as a project row own:NAME with its figure and cause.
 listed = (grep -q '^own:$(1) ' signoff/pending && echo "$(1): missed, listed in signoff/pending")

@@ -127,8 +127,16 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 
 # A further call of the router goes on from the wires of the last one and
-# can mend a short that the last one left.
-detailed_route -output_drc [file join $::env(BUILD_DIR) reports eco_drc.rpt] {*}$route_limit
+# can mend a short that the last one left. Nets still shorted after it are
+# routed afresh.
+set drc_report [file join $::env(BUILD_DIR) reports eco_drc.rpt]
+detailed_route -output_drc $drc_report {*}$route_limit
+set shorted [shorted_nets $drc_report]
+puts "shorted nets routed afresh: [llength $shorted] [lrange $shorted 0 9]"
+if {[llength $shorted]} {
+    destroy_wires $shorted
+    detailed_route -output_drc $drc_report {*}$route_limit
+}
 puts "wires removed from nets that miss their driver: [drop_unreachable_wires]"
 
 stage_save 7_eco

@@ -32,3 +32,47 @@ proc drop_unreachable_wires {{limit 200}} {
     }
     return $dropped
 }
+
+# Nets that a router's report names in a short with another net. Markers
+# against obstructions, such as those between the add pins and the notch,
+# are left out, since no wire mends them.
+proc shorted_nets {report} {
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+
+    set names {}
+    foreach marker [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+        if {![regexp {^\s*Short\M} $marker]} {
+            continue
+        }
+        if {![regexp {srcs:([^\n]*)} $marker -> sources]} {
+            error "short without sources in $report: [string range $marker 0 200]"
+        }
+        set nets [regexp -all -inline {net:(\S+)} $sources]
+        if {[llength $nets] == 4} {
+            foreach {whole name} $nets {
+                lappend names [string map {\\ {}} $name]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# The wires of the named nets are destroyed, so that the next router call
+# routes them afresh. Returns the count.
+proc destroy_wires {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name to reroute"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    return $count
+}
