@@ -252,3 +252,46 @@ slack stayed open on its pending row (setup -2.15 ns, from slice 3's add
 FIFO head into its add register, and the recovery and shift output hold
 misses of section 7's route). The route stage itself has not yet been run
 with the change; a new one-hour route can leave other nets open.
+
+9. Rail via stacks
+==================
+
+The global routes of every earlier run showed a regular loss of vertical
+capacity: in the middle open width, gcells under the TopMetal1 straps had
+4 to 9 Metal2 and Metal4 tracks where their neighbours had 18 to 20. The
+grid joined each Metal1 rail to each TopMetal1 strap of its net with a
+stack of via arrays as wide as the strap (14 cuts a level, 6 um), so that
+every strap closed about 12 tracks of each vertical layer, once for VDD
+and once for VSS in each 45.6 um, about a quarter of the vertical
+routing. A rail's share of the current needs only a few cuts (about
+40 uA a stack at 1.25 times the workload, against 0.4 mA a cut for
+Via1 in the technology LEF).
+
+The grid of commit ``79b6142`` gives each stack two cuts a level
+(``add_pdn_connect -max_columns 2``). The fourth routing run took the
+netlist of the CI sequence of ``5f0c262`` through that grid and the
+unchanged placement, clock and route stages on eight threads (row
+``route_fourth`` of ``runs.csv``). The following table compares it with
+the CI sequence of ``5f0c262``, which has the same netlist and flow
+except the grid.
+
+===================================  ======================  ======================
+Point                                Grid of ``5f0c262``     Grid of ``79b6142``
+===================================  ======================  ======================
+Placement, Metal2 / Metal4 capacity  302,942 / 878,360       394,937 / 1,124,813
+Placement, overflow                  79,918 tracks           21,873 tracks
+Placement, worst spot                208%, 1.4% of die       144%, 0.6% of die
+                                     over 100%               over 100%
+Router, first iterations             104,497 239,441         57,172 5,436 1,159
+                                     112,502 79,395 52,295   862 576 284
+Router, end                          6,614 after the hour    208 after 27.5 min,
+                                     (stopped)               router finished
+Placement to routed stage            not measured            36 min
+===================================  ======================  ======================
+
+The router finished by itself. Every one of the 208 markers that it
+left lies between an add-work pin on the notch's inner edges and the
+notch, which the router counts as an obstruction (DRT-9950), and no wire
+mends them. The sign-off's routing check, which runs the router's checker
+afresh and traces every net, passed on this route with no marker, open
+or short (run record Sign-off, section 5).

@@ -161,3 +161,50 @@ commit ``8d303cf`` (a pattern rule serves no phony target, and make printed
 only that nothing was to be done), so the drop figures of the first run
 did not come from these rules. The figures above come from the rules of
 that commit.
+
+5. Third run
+============
+
+The third whole sign-off (``signoff run signoff/gundi_evs.toml
+--record``, signoff 1.6d) ran on the routed stage of the fourth routing
+run (run record Routing, section 9): the netlist of ``5f0c262`` through
+the grid of ``79b6142`` and the unchanged placement, clock and route
+stages, with the configuration, constraints and testbench of ``02e01c3``.
+It took 2 h 5 min, most of it in the kit's DRC deck. The verdict was::
+
+    SIGNOFF FAIL gundi_evs (not signed off): 17 passed; failed: routing,
+    antenna, drc, lvs, parasitics; open: bench, coverage, mutants,
+    gatesim, slack, electrical, goals
+
+Each of the five failures was a pending row with nothing left under it:
+the route had no marker, open or short, no antenna violation, no DRC
+violation of the kit's deck and no LVS difference, and every net had
+complete parasitics. Those rows were removed. The following table gives
+the open items against the second run.
+
+=============  ======================================  ======================================
+Check          Second run (4d13f6a, 1 h route)         Third run (79b6142 grid, full route)
+=============  ======================================  ======================================
+routing        6,786 router violations, one open net   pass
+antenna        638 nets                                pass
+drc            550 Metal2, 634 Metal3, 310 Metal4 and  pass (0 violations)
+               296 Metal5 spacing, 4 Metal2 width
+lvs            238 short groups, one open net          pass
+parasitics     one net without parasitics              pass
+slack          setup -1.46 ns (533 endpoints),         setup -0.67 ns (45 endpoints), recovery
+               recovery -0.68 ns, hold -0.02 ns,       -1.39 ns (67), hold -0.027 ns (9),
+               output hold -0.03 ns on ahb_hrdata      shift output hold -0.023 ns on
+                                                       ahb_hrdata (4), shift hold -0.012 ns (3)
+electrical     155 slew, 66 capacitance misses         2 slew, 3 capacitance misses
+ir             13.8 mV (1.15%)                         14.5 mV (1.21%)
+power          214.24 mW                               211.51 mW
+=============  ======================================  ======================================
+
+The recovery misses run from the scheduler reset synchronizer through a
+reset tree in which the repairs of the clock and route stages had strung
+about 20 single buffers of drive 1 in a row (11.95 ns arrival against
+10.56 ns required at slice 3's context registers). The setup misses are
+slice 0's release compare into its context address. Both are timing of
+the routed stage without an ECO round. The project's hold-buffer check on
+this stage failed at 4,278 cells, 2.40% of the cell area, against 2%.
+The ECO round of commit ``6d6935f`` addresses these (section 6).
