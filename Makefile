@@ -64,8 +64,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # ----------------------------------------------------------------------------
 # Each stage reads the database of the one before and saves its own, so a
 # run restarts from the stage whose inputs changed.
-# A route budget in seconds, where one is given, stops the router with its
-# violations left; CI gives one, so that its run has an end.
+# A route budget in seconds, where one is given, stops the router of the
+# route stage and the ECO round with its violations left.
 ROUTE_BUDGET_S ?=
 PNR_ENV = BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) \
           $(if $(ROUTE_BUDGET_S),ROUTE_DEADLINE=$$(( $$(date +%s) + $(ROUTE_BUDGET_S) ))) \
@@ -235,19 +235,18 @@ check-ir-func: $(PNR_DIR)/$(FINAL_STAGE).odb
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))
 
-# CI runs the function sign-off, the layout at full size to the routed
-# final stage with the checks that need no workload power, and the proof
-# that the final netlist equals the RTL. Its router has an hour, and an
-# hour more in the ECO round.
-CI_ROUTE_BUDGET_S ?= 3600
-CI_ECO_BUDGET_S   ?= 3600
+# CI runs the function sign-off, the layout at full size to the final
+# stage with the checks that need no workload power, and the proof that
+# the final netlist equals the RTL. Its router runs to its own end, as in
+# the runs of the run records: a route budget lets a route that does not
+# close spend its time on new starts, which would give CI another layout.
 # An own check that misses passes CI only where signoff/pending lists it
 # as a project row own:NAME with its figure and cause.
 listed = (grep -q '^own:$(1) ' signoff/pending && echo "$(1): missed, listed in signoff/pending")
 
 ci: bench place early check-floorplan check-chains scan-sim reset-xsim
-	$(MAKE) route ROUTE_BUDGET_S=$(CI_ROUTE_BUDGET_S)
-	$(MAKE) eco ROUTE_BUDGET_S=$(CI_ECO_BUDGET_S)
+	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) layout-check
 	$(MAKE) check-hold-area || $(call listed,hold_area)
 	$(MAKE) check-utilization check-ir-shift

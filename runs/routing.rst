@@ -295,3 +295,62 @@ notch, which the router counts as an obstruction (DRT-9950), and no wire
 mends them. The sign-off's routing check, which runs the router's checker
 afresh and traces every net, passed on this route with no marker, open
 or short (run record Sign-off, section 5).
+
+10. ECO round
+=============
+
+The routed stage of section 9 missed recovery, setup and hold in the
+third whole sign-off and held 4,278 hold cells, 2.40% of the cell area
+(run record Sign-off, section 5). The ECO round of commit ``6d6935f``,
+with the shorted-net pass of ``b2f1cae``, is the final stage
+(``7_eco``). It extracts the routed stage with the technology LEF's via
+resistances, takes out every hold cell of the clock and route stages,
+repairs slew and capacitance, setup and then hold on the extracted wires
+(hold margin 0.03 ns, 0.13 ns at the SRAM clocks, and the shift mode's
+AHB budget added), reroutes, repairs the antennas of the rerouted nets,
+and runs the router once more. Nets that the router still reports in a
+short with another net are then routed afresh.
+
+The round ran on the routed stage of section 9 on eight threads (row
+``eco_fourth`` of ``runs.csv``), in three sessions that together follow
+the script of ``b2f1cae``: the round up to the further router call
+(34 min), that call (10 min) and the shorted-net pass (10 min). The
+following table gives its figures, in the round's own timing.
+
+===================================  ============================
+Point                                Figure
+===================================  ============================
+Before the round (own extraction)    setup -1.50 ns (recovery into
+                                     slice 3), hold after the
+                                     exceptions within margin
+Hold cells taken out                 4,278
+Repair                               50 buffers for slew, 914 for
+                                     setup (1,128 cells resized),
+                                     3,554 hold cells
+After the round (own timing)         setup +0.08 ns, hold +0.03 ns,
+                                     no slew or capacitance miss
+First router call                    19.4 min, 211 markers: 208
+                                     between the add pins and the
+                                     notch, 3 shorts
+Antennas of the rerouted nets        43 nets; 800 bridges and 2
+                                     diodes, then none after a
+                                     second call (12.5 min)
+Further call                         one Metal5 short at the
+                                     notch's inner corner
+Shorted nets routed afresh           2 nets; the short moved to
+                                     Metal2 at (1758.2, 1360.5 um)
+Hold cells at the end                3,561, 36,333 um2, 1.89%
+Utilization over the L               66.5% routed
+===================================  ============================
+
+The round closes the timing that the routed stage missed in its own
+view, and takes the hold cells under 2%, but its router leaves one short
+at the notch's inner corner, where the router counts the notch as an
+obstruction, and neither a further call nor a fresh route of the two
+nets mended it. The routed stage before the round had no short there. A trial on the
+final stage put routing blockages on Metal1 to Metal5 inside the corner
+(12 x 6.8 um south of it and 6.7 x 6 um west of it), destroyed the wires
+of the 361 nets whose wire boxes reach them and routed again on four
+threads; the router left 1,436 violations, and the trial was not taken.
+The fourth whole sign-off judged the final stage (run record Sign-off,
+section 6).
