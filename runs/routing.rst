@@ -352,5 +352,9 @@ final stage put routing blockages on Metal1 to Metal5 inside the corner
 (12 x 6.8 um south of it and 6.7 x 6 um west of it), destroyed the wires
 of the 361 nets whose wire boxes reach them and routed again on four
 threads; the router left 1,436 violations, and the trial was not taken.
-The fourth whole sign-off judged the final stage (run record Sign-off,
-section 6).
+The round was run again in one session, as make runs it, from the same
+routed stage (row ``eco_fourth_single``, 45 min). It matched the three
+sessions up to the shorted-net pass, whose fresh route of the same two
+nets left the short on Metal4, between a clock net and another net at
+(1757.2, 1360.2 um), instead. The fourth whole sign-off judged the final
+stage of the three sessions (run record Sign-off, section 6).

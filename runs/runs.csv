@@ -31,4 +31,5 @@ fifo_fence_b_east,4d13f6a+variant,NUM_SLICES=5,placement,,,,4.9% of die above 10
 sram_eva3_west60,4d13f6a+variant,NUM_SLICES=5,global route after repair,-0.39,-3.21,0.05,2% of die above 100%,,,,slice 3 EVA 60 um west (middle open width 270 um at row 3); placement 0.6% over and worst 131%; after repair worst 202% at the channel B corners; 4272 tracks over 115%; 817 edges short; not taken
 ci_sequence_5f0c262,5f0c262,NUM_SLICES=5,detailed route (1 h) and layout sign-off,-2.15,-226.1,,,6614,,,CI sequence run locally; timing checks stopped on a SPEF syntax error (net10875 wire missing its driver); with that wire removed clocks sdc constrained exceptions pass; slack open
 route_fourth,79b6142,NUM_SLICES=5,detailed route (no limit) and whole sign-off,-0.67,-8.9,-0.03,0.6% of die above 100% at placement,208,108175,1917848,rail via stacks of two cuts; router finished in 27.5 min with 208 markers between the add pins and the notch; sign-off routing antenna lvs parasitics pass; recovery -1.39 ns; 4278 hold cells (2.40%)
-eco_fourth,b2f1cae,NUM_SLICES=5,ECO round on route_fourth and whole sign-off,,,,,1 short,108424,1926069,hold cells taken out and repaired again on extracted wires (3561 cells 1.89%); own timing setup +0.08 hold +0.03; one Metal2 short at the notch inner corner left; sign-off figures in runs/signoff.rst section 6
+eco_fourth,b2f1cae,NUM_SLICES=5,ECO round on route_fourth and whole sign-off,0.01,0.0,-0.024,,1 short,108424,1926069,hold cells taken out and repaired again on extracted wires (3561 cells 1.89%); sign-off: setup recovery electrical antenna drc pass; one shift hold miss; one short at the notch inner corner (routing and lvs); 211.72 mW; 21 checks pass
+eco_fourth_single,b2f1cae,NUM_SLICES=5,ECO round on route_fourth in one session,,,,,1 short,,,same as eco_fourth up to the shorted-net pass; its fresh route left the short on Metal4 (clock net and one other) at the notch inner corner; not signed off

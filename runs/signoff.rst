@@ -208,3 +208,60 @@ slice 0's release compare into its context address. Both are timing of
 the routed stage without an ECO round. The project's hold-buffer check on
 this stage failed at 4,278 cells, 2.40% of the cell area, against 2%.
 The ECO round of commit ``6d6935f`` addresses these (section 6).
+
+6. Fourth run
+=============
+
+The fourth whole sign-off (``signoff run signoff/gundi_evs.toml
+--record``, signoff 1.6d) ran on the final stage of the fourth routing
+run, the ECO round of commit ``b2f1cae`` on the routed stage of section 5
+(run record Routing, section 10), with the configuration, constraints and
+testbench of commit ``c593cca`` and the pending rows of that run's
+routing short. It wrote ``runs/signoff.csv``, which is committed as the
+command wrote it, and took 1 h 49 min. The verdict was::
+
+    SIGNOFF FAIL gundi_evs (not signed off): 21 passed; failed: slack;
+    open: bench, coverage, mutants, gatesim, routing, lvs, goals
+
+The one failure is the shift hold miss below, which is now listed in
+``signoff/pending``. Setup slack was +0.01 ns, the workload's power
+211.72 mW and the static drop 14.5 mV (1.21%). ``signoff_excerpts.txt``
+holds the lines of the report.
+
+The following table gives the checks that changed against the third run.
+
+=============  ======================================  ======================================
+Check          Third run (routed stage)                Fourth run (ECO round)
+=============  ======================================  ======================================
+slack          setup -0.67 ns (45 endpoints),          one shift hold miss at the fast corner,
+               recovery -1.39 ns (67), hold -0.027     -0.024 ns (u_bank_3 into a scan input
+               ns (9), shift output hold -0.023 ns     of dispatch port 10); 56 of 57 items
+               (4), shift hold -0.012 ns (3)           pass, setup and recovery in every mode
+electrical     2 slew, 3 capacitance misses            pass (28 of 28)
+routing        pass                                    one Metal2 short at the notch's inner
+                                                       corner (open)
+lvs            pass                                    the same short (open)
+drc            pass                                    pass (0 violations)
+ir             14.5 mV (1.21%)                         14.5 mV (1.21%)
+=============  ======================================  ======================================
+
+The project's own checks on the final stage, with the typical parasitics
+and the instance powers of this run:
+
+======================  =============================================  ======
+Check                   Figure                                         Result
+======================  =============================================  ======
+Hold buffers            3,561 cells, 36,333 um2, 1.89% of 1,926,069    pass
+Utilization over the L  66.5% final, 64.3% placed, 62.0% at the start   report
+Shift drop              VDD 6.42 mV (0.54%), VSS 6.13 mV (0.51%)        pass
+Drop at 1.25 times      VDD 18.28 mV (1.52%), VSS 18.54 mV (1.55%)      pass
+the workload
+======================  =============================================  ======
+
+The shift hold miss is on a path between scan groups that the ECO round
+met by its own timing (+0.03 ns worst hold on the layout constraints with
+its own extraction). The round repairs hold against the layout
+constraints, which hold every mode's paths but time the shift clocks
+without the shift mode's case analysis, and the sign-off's fast
+parasitics differ from the round's estimate. A round that also repairs
+hold against the shift mode's own constraints was not run.

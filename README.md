@@ -6,73 +6,82 @@ keeps them in per-flow pending lists in five scheduling slices, and hands
 each flow's events one at a time to the least-loaded eligible core of
 sixteen, so that no two cores ever work on one atomic flow at once. An
 AHB-Lite slave on the fabric clock sets core masks and group weights and
-reads the counters. The block is one flat level of about 109,000 routed
+reads the counters. The block is one flat level of about 108,000 routed
 cells and 23 SRAMs on an L-shaped outline of 3497.28 x 2698.92 um.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture is the one-hour route of the third routing run, from the RTL,
-scripts and constraints of commit `4d13f6a` (run record Routing, section
-7): the dispatch ports in the west strip, the queue SRAM column beside
-them, four slices in two pairs of SRAM rows in the south half with the
-fenced add FIFOs of slices 0 to 3 in their channels under the middle open
-width, and the fifth slice and the ingress in the north-west quarter. It
-was drawn by `scripts/layout_picture.py` from that route's DEF.
+The picture is the final stage of the fourth routing run, the ECO round
+of commit `b2f1cae` on the route of the grid of commit `79b6142` (run
+record Routing, sections 9 and 10): the dispatch ports in the west strip,
+the queue SRAM column beside them, four slices in two pairs of SRAM rows
+in the south half with the fenced add FIFOs of slices 0 to 3 in their
+channels under the middle open width, and the fifth slice and the ingress
+in the north-west quarter. It was drawn by `scripts/layout_picture.py`
+from that stage's DEF.
 
 ## Status
 
 The design is **not signed off**. It is routed at full size with scan
-stitched, and has been through the whole sign-off twice. The second run
-(commit `4d13f6a`, the route that CI makes in its hour) passed 16 checks,
-clocks and the constraint checks among them, and wrote
-`runs/signoff.csv`; the misses below stand in `signoff/pending`. The RTL
-is frozen at commit `7ab1c56`. Each figure names the run and the commit it
-comes from.
+stitched, and has been through the whole sign-off four times. Since the
+rail via stacks of commit `79b6142` the router finishes the route by
+itself, and the third whole sign-off passed routing, antenna, DRC, LVS
+and parasitics on it. The slice throughput misses its bound, which keeps
+the bench, coverage, mutants and gate-level runs open. The RTL is frozen
+at commit `7ab1c56`. Each figure names the run and the commit it comes
+from; the misses stand in `signoff/pending`.
 
 | Target (requirements)                          | Measured                                                   | Run |
 |------------------------------------------------|------------------------------------------------------------|-----|
-| About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,937 synthesized at 5 slices, 105,506 routed             | third routing run, 4d13f6a |
-| Utilization 62% over the L                      | 62.0% at the start, 64.4% placed, 66.2% routed             | `check_utilization.tcl`, 4d13f6a |
-| Placed WNS within 5% of the period (-0.39 ns)   | -0.42 ns at placement with ideal clocks; 0.00 ns after the clock tree; -0.18 ns after repair on global routes | CI sequence, 12185bf (same flow as 4d13f6a) |
-| 128 MHz at the slow corner, routed              | setup -1.46 ns (533 endpoints), recovery -0.68 ns (open); 214.24 mW on the workload | whole sign-off, 4d13f6a one-hour route |
-| Hold closed in shift and functional modes       | -0.02 ns at the one open net's register, -0.03 ns output hold on `ahb_hrdata` in shift at the fast corner (open) | whole sign-off, 4d13f6a one-hour route |
-| Hold buffers under 2% of cell area              | 1.15%, 1,729 cells                                         | `check_hold_area.tcl`, 4d13f6a one-hour route |
-| Static drop at the workload (1.6%)              | VDD 13.8 mV (1.15%), VSS 13.5 mV (1.12%)                   | whole sign-off, 4d13f6a one-hour route |
-| Functional drop at 1.25x the workload (2%)      | VDD 18.75 mV (1.56%), VSS 18.69 mV (1.56%)                 | `make check-ir-func`, 4d13f6a one-hour route |
-| Shift drop, four groups at 50% toggle (2%)      | VDD 6.40 mV (0.53%), VSS 6.07 mV (0.51%)                   | `make check-ir-shift`, 4d13f6a one-hour route |
-| Clock arrival at port registers within 0.5 ns   | passes in every mode and corner                            | whole sign-off, 4d13f6a one-hour route |
-| Detailed routing with no violation              | 6,786 left after one hour, about 1,950 after 2 h 55 min (open) | third routing run, 4d13f6a |
-| Antenna, DRC, LVS                               | 638 nets over the antenna ratio; LVS fails on the router's shorts and one open net; DRC fails on the route's spacing faults (Metal2 to Metal5) | whole sign-off, 4d13f6a one-hour route |
-| Release to queue write at most 8 cycles         | 8                                                          | whole sign-off, 4d13f6a |
-| One slice operation every 2 cycles              | 2.32 cycles (open, five attempts, best 2.13)               | whole sign-off, 4d13f6a |
-| Bench on the gate netlists                      | every run passes on the synthesized and the routed netlist but test=weight0 | whole sign-off, 4d13f6a one-hour route |
-| 16 chains within 5 flops, groups 23 to 27%      | 16,936 flops in 16 chains, 25.0% a group                   | CI sequence, 12185bf |
-| Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks              | whole sign-off, 4d13f6a one-hour route |
+| About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,914 synthesized at 5 slices, 108,424 in the final stage | fourth whole sign-off and `check_hold_area.tcl`, b2f1cae |
+| Utilization 62% over the L                      | 62.0% at the start, 64.3% placed, 66.5% in the final stage | `check_utilization.tcl`, b2f1cae |
+| Placed WNS within 5% of the period (-0.39 ns)   | -0.49 ns on reset recovery with ideal clocks, -0.36 ns on register paths (open); 0.00 ns after the clock tree | fourth routing run, 79b6142 |
+| 128 MHz at the slow corner, routed              | setup (+0.01 ns) and recovery pass in every mode; 211.72 mW on the workload | fourth whole sign-off, b2f1cae |
+| Hold closed in shift and functional modes       | one scan input -0.024 ns in shift at the fast corner (open); every other hold item passes | fourth whole sign-off, b2f1cae |
+| Hold buffers under 2% of cell area              | 1.89%, 3,561 cells                                         | `check_hold_area.tcl`, b2f1cae |
+| Static drop at the workload (1.6%)              | VDD 14.5 mV (1.21%)                                        | fourth whole sign-off, b2f1cae |
+| Functional drop at 1.25x the workload (2%)      | VDD 18.28 mV (1.52%), VSS 18.54 mV (1.55%)                 | `make check-ir-func`, b2f1cae |
+| Shift drop, four groups at 50% toggle (2%)      | VDD 6.42 mV (0.54%), VSS 6.13 mV (0.51%)                   | `make check-ir-shift`, b2f1cae |
+| Clock arrival at port registers within 0.5 ns   | passes in every mode and corner                            | fourth whole sign-off, b2f1cae |
+| Slew, capacitance and fanout limits             | pass in every mode and corner                              | fourth whole sign-off, b2f1cae |
+| Detailed routing with no violation              | the routed stage passes; the ECO round leaves one short at the notch's inner corner (open) | third and fourth whole sign-off, 79b6142 and b2f1cae |
+| Antenna, DRC, LVS                               | antenna and DRC (0 violations) pass; LVS fails on the one short (open) | fourth whole sign-off, b2f1cae |
+| Release to queue write at most 8 cycles         | 8                                                          | fourth whole sign-off, b2f1cae |
+| One slice operation every 2 cycles              | 2.32 cycles (open, six attempts, best 2.13)                | fourth whole sign-off, b2f1cae |
+| Bench on the gate netlists                      | every run passes on the synthesized and the final netlist but test=weight0 | fourth whole sign-off, b2f1cae |
+| 16 chains within 5 flops, groups 23 to 27%      | 16,936 flops in 16 chains, 25.0% a group                   | CI sequence, 12185bf (scan stitch unchanged since) |
+| Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks             | fourth whole sign-off, b2f1cae |
 | Coverage 90% of lines and branches              | 99.8% and 99.7% without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
 | Mutants 26 of 30 and 14 of 20                   | 26 of 30 and 19 of 20 without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
-| Whole sign-off                                  | SIGNOFF FAIL: 16 checks pass; clocks and record failed only on stale pending rows, since removed; 12 open | run record Sign-off, section 4 |
+| Hand-off views                                  | GDS, L-shaped LEF, netlist, SPEF, timing views for three modes at three corners and flat constraints; both view checks pass | `make handoff`, b2f1cae |
+| Whole sign-off                                  | SIGNOFF FAIL: 21 checks pass; slack failed on the shift hold miss, since listed; bench, coverage, mutants, gatesim, routing, LVS and goals open | run record Sign-off, section 6 |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
 - The slice throughput is 2.32 cycles per operation against 2.00. Both
   add ports are served in order, so the slice whose FIFO is full holds
-  them back and the others idle in 9 to 14% of their slots. Five measured
-  changes missed the bound (best 2.13 on the bench seed); the last, an
-  enqueue grant that removes the denials of one start parity together
-  with a dispatch port that loads ahead, gave 2.27 to 2.31 (run record
+  them back and the others idle in 9 to 14% of their slots. Six measured
+  changes missed the bound (best 2.13 on the bench seed). The last, a
+  dispatch port with two event registers, cut each core's loop from 22 to
+  14 cycles, and the in-order add ports then paced the slices (run record
   Slice throughput). The weight-0 run fails on the same bound, in RTL and
   gate-level simulation, which keeps coverage and the mutants open in
   sign-off.
-- Routing does not close. With the FIFO fences and the clock flow of
-  commit `c37f07f` the router left 6,786 violations after an hour, against
-  11,540 after 51 minutes before, and about 1,950 after 2 h 55 min, where
-  that route was stopped because it fell by only 300 an iteration. Two
-  thirds of the hour's violations lie in the middle open width between
-  slice 3's SRAMs and the channel below, where the port buses to the add
-  FIFOs of slices 0 to 3 cross the notch's latitude above the fence of
-  slices 2 and 3 (run record Routing, section 7). Antenna, LVS, DRC,
-  parasitics, most setup misses and the slew and capacitance misses follow
-  from the unfinished route, and no ECO round has been run on it.
+- The final stage holds one short between two nets at the notch's inner
+  corner, which fails routing and LVS. Since the rail via stacks of
+  commit `79b6142` the router finishes the full route in 27.5 minutes,
+  and that routed stage passed routing, antenna, DRC and LVS in the third
+  whole sign-off. The ECO round that then closes setup, recovery and the
+  hold-cell area left the short where the router counts the notch as an
+  obstruction; a fresh route of the two nets moved it (to Metal2 in the
+  signed-off stage, to Metal4 when the round runs in one session as make
+  runs it), and a keep-out round the corner made the route far worse (run
+  record Routing, section 10).
+- One scan input misses hold in the shift mode at the fast corner by
+  0.024 ns. The ECO round repairs hold on the layout constraints, which
+  met that path, and not on the shift mode's.
+- Placed WNS is -0.49 ns on reset recovery with ideal clocks, against
+  -0.39 ns (`place_wns`); register paths reach -0.36 ns.
 - With five slices the tag hash reaches only 384 of the 512 contexts of
   slice 0, which the testbench found; the specification does not state it.
 - The locked limits set the cell ceiling at twice the planned size
@@ -81,8 +90,8 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 ## RTL freeze
 
 The RTL is frozen at commit `7ab1c56`, the split core pick, which the
-first clock tree's setup misses called for. The routed design of the
-second run is built from it. A later RTL change needs a reason from a
+first clock tree's setup misses called for. Every routed design since
+the second routing run is built from it. A later RTL change needs a reason from a
 report, a review or a failing test. Coverage reaches the 90% bars for
 lines and branches only in a scratch run without run test=weight0
 (99.8% and 99.7%, run record Coverage and mutants); with that run in,
@@ -103,27 +112,24 @@ The test command, which CI runs, is
 
 It runs the function part of the sign-off (lock, design, testbench,
 coverage and mutants), synthesis and the layout at full size through
-detailed routing, with the router given an hour, the early sign-off on
-the placed DEF, the floorplan, chain, scan shift and four-state reset
-checks, the layout part of the sign-off on the routed final stage, the
-hold-buffer, utilization and shift drop checks, and the proof that the
-final netlist equals the RTL. The layout part of the sign-off runs in
-two parts, the routing checks and then the timing checks on the
-extracted parasitics, and each part prints its failed and open items
-again at its end. CI runs of commits `af1943d` and `4d13f6a` failed the
-constraint checks on their one-hour routes with the items cut from the
-kept log. A local run of the CI sequence showed the cause: the router had
-left one net with a wire that no longer reached its driver, extraction
-wrote that net with no connections, and the timer could not read the
-parasitics, which stopped every timing check. The route stage now removes
-such wires, so that the net counts as open, and the layout is timed
-(run record Routing, section 8).
+detailed routing and the ECO round, with the router run to its end, the
+early sign-off on the placed DEF, the floorplan, chain, scan
+shift and four-state reset checks, the layout part of the sign-off on the
+final stage, the hold-buffer, utilization and shift drop checks, and the
+proof that the final netlist equals the RTL. The layout part of the
+sign-off runs in two parts, the routing checks and then the timing checks
+on the extracted parasitics, and each part prints its failed and open
+items again at its end. CI passed on commit `02e01c3` in 2 h 26 min, with
+the route stopped after its hour. Since commit `79b6142` the router
+finishes the route in about half an hour, and the ECO round takes about
+an hour; CI has not yet run the ECO round.
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
 | `make synth`        | synthesis at the slow corner into `build/synth`         |
 | `make place`        | floorplan, grid, pins and placement into `build/pnr`    |
 | `make clock route`  | clock tree and routing stages                           |
+| `make eco`          | the ECO round on the routed stage, the final stage      |
 | `make final`        | GDS of the final stage, and the DEF and GDS that sign-off reads |
 | `make signoff`      | the whole sign-off of the final stage, then the own checks |
 | `make layout-check` | the layout part of the sign-off, as in CI               |
@@ -159,9 +165,9 @@ obstructs the notched quarter on every layer. The script therefore adds
 the L, taken from the die outline in the database, as OVERLAP rectangles
 and clips every obstruction to it. An obstruction that crosses an edge of
 the notch is cut back to the L, and one wholly inside the notch is
-dropped, so the top can place and route in the notch. On the route
-named below, 321 of the writer's 12,681 obstructions were clipped and 12
-were dropped.
+dropped, so the top can place and route in the notch. On the final stage
+named below, 302 of the writer's obstructions were clipped and 12 were
+dropped, which leaves 19,340.
 
 The platform's extraction rules are nominal, so the typical file is the
 extraction itself. As a corner estimate, the slow and fast files carry 12%
@@ -193,17 +199,18 @@ table gives what they require and what they found on that route.
 
 | Check                          | Requires                                                          | Result |
 |--------------------------------|-------------------------------------------------------------------|--------|
-| `scripts/check_abstract.tcl`   | read back with the technology LEF alone, the die's size, OVERLAP equal to the DEF's die outline, no obstruction or pin shape outside the L, every port of the DEF as a pin, a power and a ground pin | PASS: 3497.28 x 2698.92 um, OVERLAP of 2 rectangles over 7,112,477 um2, 12,669 obstructions and no obstruction or pin shape outside the L, 1,942 signal pins with VDD and VSS |
-| `scripts/check_handoff_sdc.tcl` | each mode's file read back in a fresh session on `gundi_evs.v` with no `source` line, error or warning (an object that the netlist lacks is a warning) | PASS in func, shift and capture on 105,529 cells, seven clocks in each |
+| `scripts/check_abstract.tcl`   | read back with the technology LEF alone, the die's size, OVERLAP equal to the DEF's die outline, no obstruction or pin shape outside the L, every port of the DEF as a pin, a power and a ground pin | PASS: 3497.28 x 2698.92 um, OVERLAP of 2 rectangles over 7,112,477 um2, 19,340 obstructions and no obstruction or pin shape outside the L, 1,942 signal pins with VDD and VSS |
+| `scripts/check_handoff_sdc.tcl` | each mode's file read back in a fresh session on `gundi_evs.v` with no `source` line, error or warning (an object that the netlist lacks is a warning) | PASS in func, shift and capture on 108,447 cells, seven clocks in each |
 
 Note that the views carry the status of the route they come from. The
 extraction keeps its parasitics despite shorts and opens, so that a route
 that is not clean still gives views.
 
-The figures of this section come from the one-hour route of the CI
-sequence at commit `5f0c262` (row `ci_sequence_5f0c262` of
-`runs/runs.csv`), on which `make -j3 handoff` with one thread a session
-took 7 min 9 s. The following table gives each session.
+The figures of this section come from the final stage of the fourth
+routing run (row `eco_fourth` of `runs/runs.csv`, commit `b2f1cae`), on
+which `make -j2 handoff` with one thread a session took 10 min beside the
+whole sign-off. The session times below were measured on the one-hour
+route of commit `5f0c262` with `make -j3 handoff`.
 
 | Session                                  | Wall time   | Peak memory | Output size |
 |------------------------------------------|-------------|-------------|-------------|
