@@ -26,8 +26,11 @@ The design is **not signed off**. It is routed at full size with scan
 stitched, and has been through the whole sign-off four times. Since the
 rail via stacks of commit `79b6142` the router finishes the route by
 itself, and the third whole sign-off passed routing, antenna, DRC, LVS
-and parasitics on it. The slice throughput misses its bound, which keeps
-the bench, coverage, mutants and gate-level runs open. The RTL is frozen
+and parasitics on it. The fourth, on the ECO round that is now the final
+stage, passed 21 checks with setup, recovery and the electrical limits
+among them, and wrote `runs/signoff.csv`. The slice throughput misses
+its bound, which keeps the bench, coverage, mutants and gate-level runs
+open. The RTL is frozen
 at commit `7ab1c56`. Each figure names the run and the commit it comes
 from; the misses stand in `signoff/pending`.
 
