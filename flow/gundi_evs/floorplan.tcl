@@ -65,6 +65,31 @@ initialize_floorplan -site CoreSite \
     -core_area [list $core_x1 $core_y1 $core_x2 $core_y1 $core_x2 $notch_y \
                      $notch_x $notch_y $notch_x $core_y2 $core_x1 $core_y2]
 
+# The floorplan keeps routing out of the notch by an obstruction on every
+# layer. Pins on the notch edges end on the die edge and so touch it, which
+# the router counts as a short that no wire can mend and works on to its
+# last pass. The obstructions start one minimum spacing (0.21 um on Metal2
+# and Metal3) beyond the edge, which still keeps every wire inside the die.
+set units     [[ord::get_db_block] getDbUnitsPerMicron]
+set notch_gap [expr {round(0.21 * $units)}]
+set moved     0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box   [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {$x1 != round($die_nx * $units) || $y1 != round($die_ny * $units)} {
+        continue
+    }
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create [ord::get_db_block] $layer \
+        [expr {$x1 + $notch_gap}] [expr {$y1 + $notch_gap}] $x2 $y2
+    incr moved
+}
+if {$moved == 0} {
+    error "no obstruction over the notch"
+}
+puts "notch obstructions moved off the edge: $moved"
+
 set core_l_area [expr {$core_width * $core_height * 0.75}]
 puts [format "die box             %8.2f x %8.2f um" $die_x2 $die_y2]
 puts [format "core box            %8.2f x %8.2f um, notch corner %.2f %.2f" \
@@ -290,6 +315,16 @@ foreach y [list $ctx4_y $eva4_y $evb4_y] {
         create_blockage -region [list $x1 $y $x2 [expr {$y + $sram_1p_height}]] -soft
     }
 }
+
+# Every wire between the south-east half and the north-west quarter that
+# does not detour passes the notch's inner corner. Cells kept to a fifth of
+# the rows there leave their Metal1 and Metal2 to those wires, which took
+# the corner's global-route overflow from about 1,550 to 1,040 tracks.
+set corner_density 20
+create_blockage -max_density $corner_density -region [list \
+    [expr {$notch_x - 60}] [expr {$notch_y - 50}] [expr {$notch_x + 40}] $notch_y]
+create_blockage -max_density $corner_density -region [list \
+    [expr {$notch_x - 60}] $notch_y $notch_x [expr {$notch_y + 50}]]
 
 # Scan flops are swapped in here, before the regions take their members
 # and before the grid is built, because the swap makes new instances.
