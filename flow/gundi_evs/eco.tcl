@@ -36,7 +36,68 @@ proc eco_report {name} {
 eco_report eco_timing_before
 
 # ----------------------------------------------------------------------------
-# Edits
+# Steps of both passes
+# ----------------------------------------------------------------------------
+# Hold at the SRAM clock pins gets 0.1 ns more, since their clocks run
+# ahead of the registers by plan. Options go to repair_timing as given.
+proc repair_hold {options} {
+    set macros [get_cells * -filter "ref_name =~ RM_IHPSG13_*"]
+    set sram_clock_pins [concat \
+        [get_pins -of_objects $macros -filter "lib_pin_name == A_CLK"] \
+        [get_pins -of_objects $macros -filter "lib_pin_name == B_CLK"]]
+    set_clock_uncertainty -hold 0.1 $sram_clock_pins
+    repair_timing -hold {*}$options
+    unset_clock_uncertainty -hold $sram_clock_pins
+}
+
+# Cells that stay in place are locked while the new ones are legalized.
+proc placed_cells {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend cells $inst
+        }
+    }
+    return $cells
+}
+
+proc legalize_new_cells {unchanged} {
+    foreach inst $unchanged {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $unchanged {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# As in the route stage, the build may give the router an end time.
+set route_limit {}
+if {[info exists ::env(ROUTE_DEADLINE)]} {
+    set route_limit [list -droute_time_limit [expr {max(600, $::env(ROUTE_DEADLINE) - [clock seconds])}]]
+}
+set drc_report [file join $::env(BUILD_DIR) reports eco_drc.rpt]
+
+# Rerouted nets can break the antenna rule again, so diodes go in and the
+# router runs once more, at most three times.
+proc route_changes {} {
+    detailed_route -output_drc $::drc_report {*}$::route_limit
+    set rounds 0
+    while {[check_antennas] > 0 && $rounds < 3} {
+        repair_antennas sg13g2_antennanp -ratio_margin 30
+        detailed_route -output_drc $::drc_report {*}$::route_limit
+        incr rounds
+    }
+    puts "antenna rounds after the ECO route: $rounds"
+    puts "wires removed from nets that miss their driver: [drop_unreachable_wires]"
+}
+
+# ----------------------------------------------------------------------------
+# First pass: repairs on the routed stage's wires
 # ----------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
@@ -59,21 +120,12 @@ if {[llength $hold_cells]} {
     remove_buffers {*}$hold_cells
 }
 
-# Cells that stay in place are locked while the new ones are legalized.
-set unchanged {}
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend unchanged $inst
-    }
-}
+set unchanged [placed_cells]
 
 # Repairs as in the clock stage
 if {[info exists ::env(ECO_EDITS)]} {
     source $::env(ECO_EDITS)
 } else {
-    set sram_clock_pins [concat \
-        [get_pins -of_objects [get_cells * -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == A_CLK"] \
-        [get_pins -of_objects [get_cells * -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name == B_CLK"]]
     repair_design
     set_opt_config -close_reachable 1
     repair_timing -setup
@@ -84,52 +136,48 @@ if {[info exists ::env(ECO_EDITS)]} {
     evs_port_delays shift_clk0 4.5 [get_ports ahb_*] -add_delay
     set_false_path -hold -from [get_ports test_mode]
     set_false_path -hold -from [get_cells u_test.shift_sel*]
-    set_clock_uncertainty -hold 0.1 $sram_clock_pins
-    repair_timing -hold -hold_margin 0.03
-    unset_clock_uncertainty -hold $sram_clock_pins
+    repair_hold {-hold_margin 0.03}
 }
 
-foreach inst $unchanged {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
-detailed_placement
-foreach inst $unchanged {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
+legalize_new_cells $unchanged
 global_route -end_incremental
+route_changes
 
 # ----------------------------------------------------------------------------
-# Route and fill
+# Second pass: repairs on the wires of the first
 # ----------------------------------------------------------------------------
-# As in the route stage, the build may give the router an end time.
-set route_limit {}
-if {[info exists ::env(ROUTE_DEADLINE)]} {
-    set route_limit [list -droute_time_limit [expr {max(600, $::env(ROUTE_DEADLINE) - [clock seconds])}]]
-}
-detailed_route -output_drc [file join $::env(BUILD_DIR) reports eco_drc.rpt] {*}$route_limit
+# The first pass repairs on the wires of the routed stage, and its own
+# route moves neighbouring wires and clock branches. On the fourth routing
+# run that left one shift-mode hold path at -0.024 ns that the first pass
+# had seen met, so the round extracts its own route and repairs again. Only
+# ends that now miss hold are padded, to 0.03 ns past the limit. With the
+# first pass's margin of 0.03 ns the pass also padded the hundreds of ends
+# that the reroute had moved slightly under it (977 cells in a trial),
+# which would take the hold cells over 2% of the cell area.
+lassign [extract_corners [file join $::env(BUILD_DIR) eco_parasitics] 7_eco_first $extract_options] \
+    typ_spef slow_spef fast_spef
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
+eco_report eco_timing_first
 
-# Rerouted nets can break the antenna rule again, so diodes go in and the
-# router runs once more, at most three times.
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < 3} {
-    repair_antennas sg13g2_antennanp -ratio_margin 30
-    detailed_route -output_drc [file join $::env(BUILD_DIR) reports eco_drc.rpt] {*}$route_limit
-    incr antenna_rounds
-}
-puts "antenna rounds after the ECO route: $antenna_rounds"
-puts "wires removed from nets that miss their driver: [drop_unreachable_wires]"
+global_route -start_incremental
+set unchanged [placed_cells]
+repair_design
+repair_timing -setup -setup_margin 0.02
+repair_hold {-hold_margin 0 -hold_beyond 0.03}
+legalize_new_cells $unchanged
+global_route -end_incremental
+route_changes
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 
 # A further call of the router goes on from the wires of the last one and
 # can mend a short that the last one left. Nets still shorted after it are
 # routed afresh.
-set drc_report [file join $::env(BUILD_DIR) reports eco_drc.rpt]
 detailed_route -output_drc $drc_report {*}$route_limit
 set shorted [shorted_nets $drc_report]
 puts "shorted nets routed afresh: [llength $shorted] [lrange $shorted 0 9]"
@@ -146,4 +194,8 @@ stage_save 7_eco
 # ----------------------------------------------------------------------------
 check_antennas
 check_wiring
+lassign [extract_corners [file join $::env(BUILD_DIR) eco_parasitics] 7_eco $extract_options] \
+    typ_spef slow_spef fast_spef
+read_spef -corner slow $slow_spef
+read_spef -corner fast $fast_spef
 eco_report eco_timing_after
