@@ -70,7 +70,7 @@ ROUTE_BUDGET_S ?=
 PNR_ENV = BUILD_DIR=$(abspath $(PNR_DIR)) NETLIST=$(abspath $(NETLIST)) NUM_CORES=$(THREADS) \
           $(if $(ROUTE_BUDGET_S),ROUTE_DEADLINE=$$(( $$(date +%s) + $(ROUTE_BUDGET_S) ))) \
           POST_FLOORPLAN_TCL=$(abspath flow/gundi_evs/scan_swap.tcl) \
-          POST_GLOBAL_PLACE_TCL=$(abspath flow/gundi_evs/scan_stitch.tcl)
+          POST_GLOBAL_PLACE_TCL=$(abspath flow/gundi_evs/scan_stitch.tcl) $(PNR_HOOKS)
 
 STAGES := 1_floorplan 2_pdn 3_pins 4_place 5_clock 6_route
 script_of = flow/gundi_evs/$(word 2,$(subst _, ,$(1))).tcl

@@ -193,7 +193,7 @@ stage_save 7_eco
 # Checks
 # ----------------------------------------------------------------------------
 check_antennas
-check_wiring
+stage_hook ROUTE_CHECK_TCL
 lassign [extract_corners [file join $::env(BUILD_DIR) eco_parasitics] 7_eco $extract_options] \
     typ_spef slow_spef fast_spef
 read_spef -corner slow $slow_spef

@@ -117,7 +117,7 @@ stage_save 6_route
 # Checks
 # ----------------------------------------------------------------------------
 check_antennas
-check_wiring
+stage_hook ROUTE_CHECK_TCL
 
 estimate_parasitics -global_routing
 stage_report route_timing {
