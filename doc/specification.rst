@@ -960,6 +960,12 @@ which is why two slices share each bus. The three buses bring 333 wires,
 which need about 160 um of Metal4 at 0.48 um pitch, more than the 312 tracks
 of the 150 um strip of the first floorplan.
 
+Every wire between the south-east half and the north-west quarter that does
+not detour passes the inner corner of the L. Within 60 um west of the corner
+(40 um east of it below the notch) and 50 um north and south of its edge, the
+rows are kept to 20% cell density, so that the wires there get the Metal1 and
+Metal2 tracks that cell pins would take.
+
 13.4 Pins
 ---------
 
@@ -977,6 +983,11 @@ AHB-Lite                   south edge                        93
 Test                       south edge                        35
 Clocks and resets          south edge                        6
 =========================  ================================  =====  ==================================
+
+The pins on the notch's two inner edges end on the die edge. The routing
+obstruction over the notch begins one minimum spacing (0.21 um) beyond that
+edge, so that those pins keep their spacing to it and no wire can leave the
+die.
 
 
 14. Power grid and IR drop
