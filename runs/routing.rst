@@ -358,3 +358,105 @@ sessions up to the shorted-net pass, whose fresh route of the same two
 nets left the short on Metal4, between a clock net and another net at
 (1757.2, 1360.2 um), instead. The fourth whole sign-off judged the final
 stage of the three sessions (run record Sign-off, section 6).
+
+11. Fifth routing run
+=====================
+
+11.1 Causes
+-----------
+
+Every add-work pin ends on the die edge of the notch, where the floorplan's
+obstruction over the notch begins on every layer. The router counted each
+of the 204 pins, and four more shapes, as a short against that obstruction
+(the 208 markers of sections 9 and 10). No wire can mend such a marker, so
+the router worked on the notch edges to its last pass, and the ECO round's
+router did the same in the corner, where it left its short. With the
+obstructions moved one minimum spacing (0.21 um, the spacing at a run
+length under 1 um) beyond the edge, the router's own check finds 0
+violations on the routed stage of section 9 instead of 208.
+
+The corner itself is the only passage between the south-east half and the
+north-west quarter for wires that do not detour, and the placement's global
+route was most overloaded there. Placement trials on commit ``fa1c03e``'s
+floorplan with the obstructions moved (placement and its global route, four
+threads) gave the following figures. The corner figure is the sum of usage
+over capacity of the congestion report's entries within 1700 to 1800 um in
+x and 1300 to 1410 um in y; the total is the global router's overflow line.
+
+=============================================  ===========  ==============  ============
+Cell density at the corner                     Corner       Total overflow  Placed WNS
+                                               (tracks)     (tracks)        (ns)
+=============================================  ===========  ==============  ============
+Fourth routing run (no limit, edge obstructed) 1,523        20,480          -0.49
+None                                           1,554        25,803          0.00
+40%, 100 x 50 um south and 60 x 50 um north    1,215        27,597          -0.34
+20%, 100 x 50 um south and 60 x 50 um north    1,039        19,497          -0.22
+10%, 160 x 80 um south and 100 x 80 um north   1,064        26,172          -0.42
+20%, 160 x 80 um south and 100 x 80 um north   1,049        23,069          -1.99
+=============================================  ===========  ==============  ============
+
+Each density limit cut the corner's overflow by a fifth to a third. The
+total and the placed WNS change from trial to trial by more than the
+limits explain, as placement draws do. The fourth row was taken, and an
+eight-thread run of it gave the same figures.
+
+11.2 Route stage
+----------------
+
+The route stage ran on commit ``2d861d9`` (floorplan of ``fa1c03e``) on
+eight threads. The router ended by itself when no violation was left::
+
+    violations by iteration: 57,419  4,964  491  366  222  27  27  0  1  0  0  0  0
+    detailed route 7.4 min (27.5 min in section 9), route stage 15 min
+
+The route stage's own timing on global-route estimates was -0.36 ns setup
+and -0.15 ns hold, which the ECO round repairs.
+
+11.3 ECO round
+--------------
+
+The ECO round of commit ``3e2fbc2`` repairs in two passes. The first
+repairs on the routed stage's wires, as in section 10. The second extracts
+the first pass's route, repairs setup with 0.02 ns of margin and pads the
+ends that miss hold to 0.03 ns past the limit, and routes again before
+fill. A trial of the round on the routed stage of section 9, with the
+obstructions moved in the session, ended with no violation and no short
+in 13.6 min on four threads. In that trial a second pass with the first
+pass's hold margin of 0.03 ns padded 977 more ends, which had moved
+slightly under the margin in the reroute, and only ends that miss hold are
+padded since. The following table gives the round on the fifth routing
+run, on eight threads, in the round's own timing.
+
+===================================  ============================
+Point                                Figure
+===================================  ============================
+Before the round (own extraction)    setup -0.75 ns, hold -3.29 ns
+Hold cells taken out                 3,642
+First pass                           83 buffers for slew, setup
+                                     repair taken back by the
+                                     repair itself, 2,220 hold
+                                     cells; router 1,176 markers
+                                     to 0 in 9 s
+After the first pass (extracted)     setup -0.75 ns (68 ends),
+                                     hold +0.03 ns
+Second pass                          7 buffers for slew, 93 cells
+                                     resized for setup, 45 hold
+                                     cells; router 323 markers to
+                                     0 in 16 s
+Fill and further router call         0 markers, no shorted net
+After the round (extracted)          setup +0.02 ns, hold +0.03 ns
+Antenna                              0 violations, no diode round
+Wiring check                         one ring of wire on a Metal1
+                                     net (net7432 at 785.28,
+                                     1014.72 um), no open
+Whole round                          5.3 min
+===================================  ============================
+
+The hold of -3.29 ns before the round is a removal check from test_mode
+into the reset pins of the fabric interface's read data registers against
+shift_clk0, which the layout constraints time because they leave test_mode
+free. The round's hold false path from test_mode, as in the clock stage,
+takes it out of the repair. The routing
+part of the sign-off (lock, design, structure, macros, grid and routing,
+19 min) passed on this stage. The whole sign-off is in the run record
+Sign-off, section 7.

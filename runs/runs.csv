@@ -33,3 +33,10 @@ ci_sequence_5f0c262,5f0c262,NUM_SLICES=5,detailed route (1 h) and layout sign-of
 route_fourth,79b6142,NUM_SLICES=5,detailed route (no limit) and whole sign-off,-0.67,-8.9,-0.03,0.6% of die above 100% at placement,208,108175,1917848,rail via stacks of two cuts; router finished in 27.5 min with 208 markers between the add pins and the notch; sign-off routing antenna lvs parasitics pass; recovery -1.39 ns; 4278 hold cells (2.40%)
 eco_fourth,b2f1cae,NUM_SLICES=5,ECO round on route_fourth and whole sign-off,0.01,0.0,-0.024,,1 short,108424,1926069,hold cells taken out and repaired again on extracted wires (3561 cells 1.89%); sign-off: setup recovery electrical antenna drc pass; one shift hold miss; one short at the notch inner corner (routing and lvs); 211.72 mW; 21 checks pass
 eco_fourth_single,b2f1cae,NUM_SLICES=5,ECO round on route_fourth in one session,,,,,1 short,,,same as eco_fourth up to the shorted-net pass; its fresh route left the short on Metal4 (clock net and one other) at the notch inner corner; not signed off
+place_corner_none,fa1c03e (density rows off),NUM_SLICES=5,placement and its global route (4 threads),0.00,0.0,-0.60,"25,803 tracks (corner 1,554)",,,,notch obstructions moved 0.21 um off the die edge; no density limit at the inner corner
+place_corner_40,fa1c03e (40% variant),NUM_SLICES=5,placement and its global route (4 threads),-0.34,-7.3,-0.59,"27,597 tracks (corner 1,215)",,,,40% cell density 100 x 50 um south and 60 x 50 um north of the inner corner
+place_corner_20,fa1c03e,NUM_SLICES=5,placement and its global route (4 and 8 threads),-0.22,-0.4,-0.62,"19,497 tracks (corner 1,039)",,96142,1768439,20% cell density 100 x 50 um south and 60 x 50 um north; taken; same figures on 8 threads
+place_corner_10_wide,fa1c03e (10% wide variant),NUM_SLICES=5,placement and its global route (4 threads),-0.42,-8.5,,"26,172 tracks (corner 1,064)",,,,10% cell density 160 x 80 um south and 100 x 80 um north
+place_corner_20_wide,fa1c03e (20% wide variant),NUM_SLICES=5,placement and its global route (4 threads),-1.99,-31.2,,"23,069 tracks (corner 1,049)",,,,20% cell density 160 x 80 um south and 100 x 80 um north
+route_fifth,2d861d9,NUM_SLICES=5,route stage (8 threads),-0.36,-1.0,-0.15,"19,497 tracks at placement",0,,,global-route estimate; router ended by itself with 0 violations after 7.4 min (stage 15 min); two rings of wire
+eco_fifth,3e2fbc2 (built at 2d861d9),NUM_SLICES=5,ECO round on route_fifth and whole sign-off,0.011,0.0,0.025,,0,105040,1887967,two passes; 3642 hold cells taken out and 2248 at the end (1.146%); round 5.3 min; sign-off: 24 checks pass and none fails; open only bench coverage mutants gatesim goals (slice throughput); 212.81 mW; static drop 1.21%

@@ -265,3 +265,84 @@ constraints, which hold every mode's paths but time the shift clocks
 without the shift mode's case analysis, and the sign-off's fast
 parasitics differ from the round's estimate. A round that also repairs
 hold against the shift mode's own constraints was not run.
+
+
+7. Fifth run
+============
+
+The fifth whole sign-off (``signoff run signoff/gundi_evs.toml
+--record``, signoff 1.6d) ran on the final stage of the fifth routing run
+(run record Routing, section 11), built by ``make final`` from a clean
+checkout of commit ``2d861d9`` on eight threads, with the configuration,
+constraints and pending rows of commit ``5cbe8ca``. It wrote
+``runs/signoff.csv``, which is committed as the command wrote it, and took
+2 h 11 min; DRC ended last, 2 h 10 min after the start. The verdict
+was::
+
+    SIGNOFF OPEN gundi_evs (not signed off): 24 passed; open: bench,
+    coverage, mutants, gatesim, goals
+
+No check failed. The five open checks are the slice throughput bound and
+the checks that need every bench run to pass. ``signoff_excerpts.txt``
+holds the lines of the report.
+
+The following table gives the checks that changed against the fourth run.
+
+=============  ======================================  ======================================
+Check          Fourth run (b2f1cae)                    Fifth run (2d861d9)
+=============  ======================================  ======================================
+slack          shift hold -0.024 ns at the fast        57 of 57 items pass; setup +0.011 ns
+               corner; 56 of 57 items pass             (capture, scan_en), +0.057 ns (func),
+                                                       recovery +0.077 ns, hold +0.025 ns
+                                                       (fast corner, func and shift)
+routing        one Metal2 short at the notch's inner   pass (7 of 7)
+               corner (open)
+lvs            the same short (open)                   pass (11 of 11)
+drc            pass (0 violations)                     pass
+ir             14.5 mV (1.21%)                         14.53 mV (1.21%)
+power          211.72 mW                               212.81 mW
+cell area      1,926,069 um2                           1,887,970 um2
+=============  ======================================  ======================================
+
+The project's own checks ran on the same final stage (``make own-checks``
+with this run's typical parasitics and instance powers), and the
+placement-stage checks that CI runs ran on the same build.
+
+======================  =============================================  ======
+Check                   Figure                                         Result
+======================  =============================================  ======
+Hold buffers            2,248 cells, 21,629 um2, 1.146% of 1,887,967   pass
+Utilization over the L  65.9% final, 64.2% placed, 62.0% at the start   report
+Shift drop              79.8 mW, VDD 7.47 mV (0.622%), VSS 7.48 mV      pass
+                        (0.624%)
+Drop at 1.25 times      266 mW, VDD 22.45 mV (1.870%), VSS 23.23 mV     pass
+the workload            (1.936%)
+Floorplan               pins by side, regions, layers                   pass
+Scan chains             16 chains of 1,058 to 1,059 flops, groups       pass
+                        24.99 to 25.01%
+Scan shift simulation   16 chains, 16,936 flops, 5 windows, 4 capture   pass
+                        stops
+Early sign-off          lock, exceptions, constrained, sdc on the       pass
+                        placed DEF
+Hand-off views          every view written; abstract and the three      pass
+                        modes' flat constraints checked
+======================  =============================================  ======
+
+The drop at 1.25 times the workload is 1.55 times the sign-off's static
+drop at the workload (14.53 mV), where a linear model gives 1.25 times.
+Pin by pin the own check reads a median of 1.37 times the sign-off's
+drop, and up to 1.9 times at the scheduler clock buffers about 25 um
+south of the notch's latitude (worst VDD pin at 1202.2, 1323.5 um,
+11.8 mV in the sign-off, 22.5 mV in the own check). The sign-off's worst
+pin is in the north-west quarter, as in earlier runs. The difference
+between the two grid models was not investigated. The own check passes
+with 0.06 points of margin on VSS, which is the closest any target of
+the block comes to its limit.
+
+The shift hold miss of the fourth run lay within scan group 3, from a
+register on the fabric branch of the group clock to one on its
+scheduler branch. Timed with the sign-off's parasitics of that final
+stage, the layout constraints with both corners loaded gave the same
+-0.024 ns, so the miss came from the ECO round's reroute after its hold
+repair and not from the constraints. The second pass of the round
+(commit ``3e2fbc2``) repairs on the round's own route.

@@ -6,58 +6,58 @@ keeps them in per-flow pending lists in five scheduling slices, and hands
 each flow's events one at a time to the least-loaded eligible core of
 sixteen, so that no two cores ever work on one atomic flow at once. An
 AHB-Lite slave on the fabric clock sets core masks and group weights and
-reads the counters. The block is one flat level of about 108,000 routed
+reads the counters. The block is one flat level of about 105,000 routed
 cells and 23 SRAMs on an L-shaped outline of 3497.28 x 2698.92 um.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture is the final stage of the fourth routing run, the ECO round
-of commit `b2f1cae` on the route of the grid of commit `79b6142` (run
-record Routing, sections 9 and 10): the dispatch ports in the west strip,
-the queue SRAM column beside them, four slices in two pairs of SRAM rows
-in the south half with the fenced add FIFOs of slices 0 to 3 in their
-channels under the middle open width, and the fifth slice and the ingress
-in the north-west quarter. It was drawn by `scripts/layout_picture.py`
-from that stage's DEF.
+The picture is the final stage of the fifth routing run, built from
+commit `2d861d9` (run record Routing, section 11): the dispatch ports in
+the west strip, the queue SRAM column beside them, four slices in two
+pairs of SRAM rows in the south half with the fenced add FIFOs of slices
+0 to 3 in their channels under the middle open width, and the fifth slice
+and the ingress in the north-west quarter. The rows at the notch's inner
+corner are kept sparse for the wires that pass it. It was drawn by
+`scripts/layout_picture.py` from that stage's DEF.
 
 ## Status
 
-The design is **not signed off**. It is routed at full size with scan
-stitched, and has been through the whole sign-off four times. Since the
-rail via stacks of commit `79b6142` the router finishes the route by
-itself, and the third whole sign-off passed routing, antenna, DRC, LVS
-and parasitics on it. The fourth, on the ECO round that is now the final
-stage, passed 21 checks with setup, recovery and the electrical limits
-among them, and wrote `runs/signoff.csv`. The slice throughput misses
-its bound, which keeps the bench, coverage, mutants and gate-level runs
-open. The RTL is frozen
-at commit `7ab1c56`. Each figure names the run and the commit it comes
-from; the misses stand in `signoff/pending`.
+The design is **not signed off**, because the slice throughput misses
+its bound. The fifth whole sign-off, on the final stage of the fifth
+routing run built from commit `2d861d9`, passed 24 checks and failed
+none. Setup, hold, recovery and removal pass in every mode and corner,
+as do routing, antenna, DRC, LVS, the grid, static drop, the electrical
+limits, equivalence and the crossings. Its verdict was SIGNOFF OPEN, with
+bench, coverage, mutants, gatesim and goals open. All five are the
+throughput bound, or need every bench run to pass. The project's own
+checks pass on the same stage. The RTL is frozen at commit `7ab1c56`.
+Each figure names the run and the commit it comes from. The open items
+stand in `signoff/pending`.
 
 | Target (requirements)                          | Measured                                                   | Run |
 |------------------------------------------------|------------------------------------------------------------|-----|
-| About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,914 synthesized at 5 slices, 108,424 in the final stage | fourth whole sign-off and `check_hold_area.tcl`, b2f1cae |
-| Utilization 62% over the L                      | 62.0% at the start, 64.3% placed, 66.5% in the final stage | `check_utilization.tcl`, b2f1cae |
-| Placed WNS within 5% of the period (-0.39 ns)   | -0.49 ns on reset recovery with ideal clocks, -0.36 ns on register paths (open); 0.00 ns after the clock tree | fourth routing run, 79b6142 |
-| 128 MHz at the slow corner, routed              | setup (+0.01 ns) and recovery pass in every mode; 211.72 mW on the workload | fourth whole sign-off, b2f1cae |
-| Hold closed in shift and functional modes       | one scan input -0.024 ns in shift at the fast corner (open); every other hold item passes | fourth whole sign-off, b2f1cae |
-| Hold buffers under 2% of cell area              | 1.89%, 3,561 cells                                         | `check_hold_area.tcl`, b2f1cae |
-| Static drop at the workload (1.6%)              | VDD 14.5 mV (1.21%)                                        | fourth whole sign-off, b2f1cae |
-| Functional drop at 1.25x the workload (2%)      | VDD 18.28 mV (1.52%), VSS 18.54 mV (1.55%)                 | `make check-ir-func`, b2f1cae |
-| Shift drop, four groups at 50% toggle (2%)      | VDD 6.42 mV (0.54%), VSS 6.13 mV (0.51%)                   | `make check-ir-shift`, b2f1cae |
-| Clock arrival at port registers within 0.5 ns   | passes in every mode and corner                            | fourth whole sign-off, b2f1cae |
-| Slew, capacitance and fanout limits             | pass in every mode and corner                              | fourth whole sign-off, b2f1cae |
-| Detailed routing with no violation              | the routed stage passes; the ECO round leaves one short at the notch's inner corner (open) | third and fourth whole sign-off, 79b6142 and b2f1cae |
-| Antenna, DRC, LVS                               | antenna and DRC (0 violations) pass; LVS fails on the one short (open) | fourth whole sign-off, b2f1cae |
-| Release to queue write at most 8 cycles         | 8                                                          | fourth whole sign-off, b2f1cae |
-| One slice operation every 2 cycles              | 2.32 cycles (open, six attempts, best 2.13)                | fourth whole sign-off, b2f1cae |
-| Bench on the gate netlists                      | every run passes on the synthesized and the final netlist but test=weight0 | fourth whole sign-off, b2f1cae |
-| 16 chains within 5 flops, groups 23 to 27%      | 16,936 flops in 16 chains, 25.0% a group                   | CI sequence, 12185bf (scan stitch unchanged since) |
-| Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks             | fourth whole sign-off, b2f1cae |
+| About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,914 synthesized at 5 slices, 105,040 in the final stage | fifth whole sign-off and `check_hold_area.tcl`, 2d861d9 |
+| Utilization 62% over the L                      | 62.0% at the start, 64.2% placed, 65.9% in the final stage | `check_utilization.tcl`, 2d861d9 |
+| Placed WNS within 5% of the period (-0.39 ns)   | -0.22 ns                                                   | fifth routing run, fa1c03e |
+| 128 MHz at the slow corner, routed              | setup +0.011 ns (capture, scan_en), +0.057 ns (func), recovery +0.077 ns; 212.81 mW on the workload | fifth whole sign-off, 2d861d9 |
+| Hold closed in shift and functional modes       | +0.025 ns at the fast corner in func, shift and capture    | fifth whole sign-off, 2d861d9 |
+| Hold buffers under 2% of cell area              | 1.146%, 2,248 cells                                        | `check_hold_area.tcl`, 2d861d9 |
+| Static drop at the workload (1.6%)              | VDD 14.53 mV (1.21%)                                       | fifth whole sign-off, 2d861d9 |
+| Functional drop at 1.25x the workload (2%)      | VDD 22.45 mV (1.87%), VSS 23.23 mV (1.94%)                 | `make check-ir-func`, 2d861d9 |
+| Shift drop, four groups at 50% toggle (2%)      | VDD 7.47 mV (0.62%), VSS 7.48 mV (0.62%)                   | `make check-ir-shift`, 2d861d9 |
+| Clock arrival at port registers within 0.5 ns   | passes in every mode and corner                            | fifth whole sign-off, 2d861d9 |
+| Slew, capacitance and fanout limits             | pass in every mode and corner                              | fifth whole sign-off, 2d861d9 |
+| Detailed routing with no violation              | route stage and ECO round end with 0 router violations; sign-off routing passes | fifth routing run and whole sign-off, 2d861d9 |
+| Antenna, DRC, LVS                               | pass                                                       | fifth whole sign-off, 2d861d9 |
+| Release to queue write at most 8 cycles         | 8                                                          | fifth whole sign-off, 2d861d9 |
+| One slice operation every 2 cycles              | 2.32 cycles (open, six attempts, best 2.13)                | fifth whole sign-off, 2d861d9 |
+| Bench on the gate netlists                      | every run passes on the synthesized and the final netlist but test=weight0 | fifth whole sign-off, 2d861d9 |
+| 16 chains within 5 flops, groups 23 to 27%      | 16,936 flops in 16 chains of 1,058 to 1,059, 24.99 to 25.01% a group; shift simulation passes | `make check-chains scan-sim`, 2d861d9 |
+| Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks             | fifth whole sign-off, 2d861d9 |
 | Coverage 90% of lines and branches              | 99.8% and 99.7% without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
 | Mutants 26 of 30 and 14 of 20                   | 26 of 30 and 19 of 20 without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
-| Hand-off views                                  | GDS, L-shaped LEF, netlist, SPEF, timing views for three modes at three corners and flat constraints; both view checks pass | `make handoff`, b2f1cae |
-| Whole sign-off                                  | SIGNOFF FAIL: 21 checks pass; slack failed on the shift hold miss, since listed; bench, coverage, mutants, gatesim, routing, LVS and goals open | run record Sign-off, section 6 |
+| Hand-off views                                  | GDS, L-shaped LEF, netlist, SPEF, timing views for three modes at three corners and flat constraints; both view checks pass | `make handoff`, 2d861d9 |
+| Whole sign-off                                  | SIGNOFF OPEN: 24 checks pass, none fails; bench, coverage, mutants, gatesim and goals open | run record Sign-off, section 7 |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
@@ -70,21 +70,11 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   Slice throughput). The weight-0 run fails on the same bound, in RTL and
   gate-level simulation, which keeps coverage and the mutants open in
   sign-off.
-- The final stage holds one short between two nets at the notch's inner
-  corner, which fails routing and LVS. Since the rail via stacks of
-  commit `79b6142` the router finishes the full route in 27.5 minutes,
-  and that routed stage passed routing, antenna, DRC and LVS in the third
-  whole sign-off. The ECO round that then closes setup, recovery and the
-  hold-cell area left the short where the router counts the notch as an
-  obstruction; a fresh route of the two nets moved it (to Metal2 in the
-  signed-off stage, to Metal4 when the round runs in one session as make
-  runs it), and a keep-out round the corner made the route far worse (run
-  record Routing, section 10).
-- One scan input misses hold in the shift mode at the fast corner by
-  0.024 ns. The ECO round repairs hold on the layout constraints, which
-  met that path, and not on the shift mode's.
-- Placed WNS is -0.49 ns on reset recovery with ideal clocks, against
-  -0.39 ns (`place_wns`); register paths reach -0.36 ns.
+- The functional drop at 1.25 times the workload is 1.94% on VSS against
+  2%, the closest margin of the block. The own check reads up to 1.9
+  times the sign-off's drop at some pins, where a linear model gives
+  1.25, and the difference between the two grid models was not
+  investigated (run record Sign-off, section 7).
 - With five slices the tag hash reaches only 384 of the 512 contexts of
   slice 0, which the testbench found; the specification does not state it.
 - The locked limits set the cell ceiling at twice the planned size
@@ -122,10 +112,11 @@ final stage, the hold-buffer, utilization and shift drop checks, and the
 proof that the final netlist equals the RTL. The layout part of the
 sign-off runs in two parts, the routing checks and then the timing checks
 on the extracted parasitics, and each part prints its failed and open
-items again at its end. CI passed on commit `02e01c3` in 2 h 26 min, with
-the route stopped after its hour. Since commit `79b6142` the router
-finishes the route in about half an hour, and the ECO round takes about
-an hour; CI has not yet run the ECO round.
+items again at its end. CI passed on commit `986fc70` in 2 h 3 min, with
+the route and the ECO round of the fourth routing run's scripts. Since
+commit `fa1c03e` the router ends the route stage with no violation in
+about 7 minutes of detailed routing, and the ECO round takes about 5
+minutes, on eight threads.
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
@@ -169,8 +160,8 @@ the L, taken from the die outline in the database, as OVERLAP rectangles
 and clips every obstruction to it. An obstruction that crosses an edge of
 the notch is cut back to the L, and one wholly inside the notch is
 dropped, so the top can place and route in the notch. On the final stage
-named below, 302 of the writer's obstructions were clipped and 12 were
-dropped, which leaves 19,340.
+named below, 322 of the writer's obstructions were clipped and 13 were
+dropped, which leaves 18,502.
 
 The platform's extraction rules are nominal, so the typical file is the
 extraction itself. As a corner estimate, the slow and fast files carry 12%
@@ -202,17 +193,17 @@ table gives what they require and what they found on that route.
 
 | Check                          | Requires                                                          | Result |
 |--------------------------------|-------------------------------------------------------------------|--------|
-| `scripts/check_abstract.tcl`   | read back with the technology LEF alone, the die's size, OVERLAP equal to the DEF's die outline, no obstruction or pin shape outside the L, every port of the DEF as a pin, a power and a ground pin | PASS: 3497.28 x 2698.92 um, OVERLAP of 2 rectangles over 7,112,477 um2, 19,340 obstructions and no obstruction or pin shape outside the L, 1,942 signal pins with VDD and VSS |
-| `scripts/check_handoff_sdc.tcl` | each mode's file read back in a fresh session on `gundi_evs.v` with no `source` line, error or warning (an object that the netlist lacks is a warning) | PASS in func, shift and capture on 108,447 cells, seven clocks in each |
+| `scripts/check_abstract.tcl`   | read back with the technology LEF alone, the die's size, OVERLAP equal to the DEF's die outline, no obstruction or pin shape outside the L, every port of the DEF as a pin, a power and a ground pin | PASS: 3497.28 x 2698.92 um, OVERLAP of 2 rectangles over 7,112,477 um2, 18,502 obstructions and no obstruction or pin shape outside the L, 1,942 signal pins with VDD and VSS |
+| `scripts/check_handoff_sdc.tcl` | each mode's file read back in a fresh session on `gundi_evs.v` with no `source` line, error or warning (an object that the netlist lacks is a warning) | PASS in func, shift and capture on 105,063 cells, seven clocks in each |
 
 Note that the views carry the status of the route they come from. The
 extraction keeps its parasitics despite shorts and opens, so that a route
 that is not clean still gives views.
 
-The figures of this section come from the final stage of the fourth
-routing run (row `eco_fourth` of `runs/runs.csv`, commit `b2f1cae`), on
-which `make -j2 handoff` with one thread a session took 10 min beside the
-whole sign-off. The session times below were measured on the one-hour
+The figures of this section come from the final stage of the fifth
+routing run (row `eco_fifth` of `runs/runs.csv`, built from commit
+`2d861d9`), on which `make -j2 handoff` with two threads a session took
+about 10 min beside the whole sign-off. The session times below were measured on the one-hour
 route of commit `5f0c262` with `make -j3 handoff`.
 
 | Session                                  | Wall time   | Peak memory | Output size |
