@@ -434,7 +434,7 @@ Before the round (own extraction)    setup -0.75 ns, hold -3.29 ns
 Hold cells taken out                 3,642
 First pass                           83 buffers for slew, setup
                                      repair taken back by the
-                                     repair itself, 2,220 hold
+                                     repair itself, 2,203 hold
                                      cells; router 1,176 markers
                                      to 0 in 9 s
 After the first pass (extracted)     setup -0.75 ns (68 ends),
@@ -449,6 +449,7 @@ Antenna                              0 violations, no diode round
 Wiring check                         one ring of wire on a Metal1
                                      net (net7432 at 785.28,
                                      1014.72 um), no open
+Hold cells at the end                2,248, 21,629 um2, 1.146%
 Whole round                          5.3 min
 ===================================  ============================
 
