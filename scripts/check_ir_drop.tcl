@@ -6,6 +6,7 @@ set script_dir  [file dirname [file normalize [info script]]]
 set project_dir [file dirname $script_dir]
 source [file join $project_dir flow lib stage.tcl]
 source [file join $project_dir flow lib query.tcl]
+source [file join $project_dir flow lib extract.tcl]
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -90,7 +91,14 @@ set ::clock_tree_built 1
 read_sdc [file join $project_dir constraints gundi_evs_$mode.sdc]
 
 # Wire values come from the technology LEF and no set_layer_rc is given,
-# so the grid is solved with the kit's own sheet resistances.
+# so the grid is solved with the kit's own sheet resistances. The via
+# resistances are set from the LEF as well, since a saved stage can carry
+# the platform's tenth of them.
+set tech_lef [file join $platform_dir lef sg13g2_tech.lef]
+if {[catch {restore_via_resistances $tech_lef} message]} {
+    fail "via resistances: $message"
+}
+puts "via resistances from $tech_lef: $message"
 set spef [setting SPEF ""]
 if {$spef ne ""} {
     if {![file exists $spef]} {

@@ -2,16 +2,11 @@
 # extract.tcl   Extracted parasitics of a routed stage, by corner
 # ============================================================================
 
-# Writes DIR/PREFIX_typ.spef, _slow.spef and _fast.spef and returns their
-# paths in that order. Options go to extract_parasitics as given.
-proc extract_corners {dir prefix {options {}}} {
-    file mkdir $dir
-
-    # The platform's wire values, which every stage reads, also set the via
-    # resistances in the database, to a tenth of the technology LEF's. The
-    # extraction rules hold no via resistance, so the LEF's values are put
-    # back first.
-    set channel [open [lindex $::lef_files 0]]
+# The platform's wire values, which every stage reads, also set the via
+# resistances in the database, to a tenth of the technology LEF's. This
+# puts the values of the LEF file back and returns how many it set.
+proc restore_via_resistances {lef} {
+    set channel [open $lef]
     set technology [read $channel]
     close $channel
 
@@ -31,8 +26,18 @@ proc extract_corners {dir prefix {options {}}} {
         }
     }
     if {$restored == 0} {
-        error "no via resistance found in [lindex $::lef_files 0]"
+        error "no via resistance found in $lef"
     }
+    return $restored
+}
+
+# Writes DIR/PREFIX_typ.spef, _slow.spef and _fast.spef and returns their
+# paths in that order. Options go to extract_parasitics as given. The
+# extraction rules hold no via resistance, so the LEF's values are put
+# back first.
+proc extract_corners {dir prefix {options {}}} {
+    file mkdir $dir
+    restore_via_resistances [lindex $::lef_files 0]
 
     extract_parasitics {*}$options \
         -ext_model_file [file join $::platform_dir rcx_patterns.rules]
