@@ -334,10 +334,17 @@ Pin by pin the own check reads a median of 1.37 times the sign-off's
 drop, and up to 1.9 times at the scheduler clock buffers about 25 um
 south of the notch's latitude (worst VDD pin at 1202.2, 1323.5 um,
 11.8 mV in the sign-off, 22.5 mV in the own check). The sign-off's worst
-pin is in the north-west quarter, as in earlier runs. The difference
-between the two grid models was not investigated. The own check passes
-with 0.06 points of margin on VSS, which is the closest any target of
-the block comes to its limit.
+pin is in the north-west quarter, as in earlier runs. The own checks
+solve the grid with the technology LEF's via resistances (20 ohm a cut
+from Via1 to Via4), which the ECO round's second extraction left in
+this final stage. Earlier final stages carried the platform's tenth of
+them, so the earlier own drop figures were optimistic: with the LEF's
+values the fourth run's final stage reads 21.16 and 21.62 mV (1.76% and
+1.80%) at 1.25 times its workload, against the 18.28 and 18.54 mV of
+section 6. Since commit ``60bef97`` the check sets the LEF's values
+itself. How the sign-off's grid model treats the vias was not read. The
+own check passes with 0.06 points of margin on VSS, which is the closest
+any target of the block comes to its limit.
 
 The shift hold miss of the fourth run lay within scan group 3, from a
 register on the fabric branch of the group clock to one on its

@@ -71,10 +71,13 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   gate-level simulation, which keeps coverage and the mutants open in
   sign-off.
 - The functional drop at 1.25 times the workload is 1.94% on VSS against
-  2%, the closest margin of the block. The own check reads up to 1.9
-  times the sign-off's drop at some pins, where a linear model gives
-  1.25, and the difference between the two grid models was not
-  investigated (run record Sign-off, section 7).
+  2%, the closest margin of the block. The own check solves the grid with
+  the technology LEF's via resistances, and reads up to 1.9 times the
+  sign-off's drop at some pins where a linear model gives 1.25. Drop
+  figures of the own checks before the fifth run were taken with a tenth
+  of those via resistances and were optimistic; the fourth run's final
+  stage reads 1.80% with the LEF's values (run record Sign-off,
+  section 7).
 - With five slices the tag hash reaches only 384 of the 512 contexts of
   slice 0, which the testbench found; the specification does not state it.
 - The locked limits set the cell ceiling at twice the planned size
