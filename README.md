@@ -119,7 +119,9 @@ items again at its end. CI passed on commit `986fc70` in 2 h 3 min, with
 the route and the ECO round of the fourth routing run's scripts. Since
 commit `fa1c03e` the router ends the route stage with no violation in
 about 7 minutes of detailed routing, and the ECO round takes about 5
-minutes, on eight threads.
+minutes, on eight threads. A local run of `make ci` on eight threads from
+a clean checkout of commit `eecf18e` passed in 1 h 18 min, and its final
+stage was identical to the one of the fifth whole sign-off.
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
