@@ -27,10 +27,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rails on Metal1, straps on TopMetal1 (vertical) and TopMetal2
 # (horizontal). Metal2 to Metal5 stay free for signals apart from the via
 # stacks down to the rails.
+#
+# Both strap layers are 12 um wide, so that each covers 53% of the core.
+# The drop rises steadily from the taps on the south and east edges to the
+# north-west arm, so most of it lies in the straps. On the fifth routing
+# run's final stage, the drop at 1.25 times the workload falls from 1.94%
+# to 1.48% of the supply when the straps of 6 and 8 um are widened to 12 um
+# (run record Routing). The offset places the centre line, so each strap stays
+# where the narrower one stood, and the via stacks down to the rails, and
+# with them the routing below TopMetal1, stay where they were.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 6.0  -pitch 45.6 -offset 10.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0  -pitch 45.6 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 12.0 -pitch 45.6 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -pitch 45.6 -offset 10.0
 
 # Each rail stack has two cuts a level. Stacks as wide as the strap closed
 # 12 Metal2 and Metal4 tracks under every strap, a quarter of the vertical
