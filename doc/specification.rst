@@ -202,6 +202,41 @@ Tag           h       ctx          sel     slice (5 slices)
 With 4 slices these tags give slices 0, 0, 2, 1 and 0, and with 3 slices 0, 2,
 2, 2 and 2.
 
+The fold, the context index and the slice select are linear over bit
+vectors. Together ``ctx`` and ``sel`` carry only 15 independent bits of
+``h``, so each pair of them that occurs comes from two values of ``h``, and
+for a fixed context index the tags give 64 of the 256 values of ``sel``.
+With 2 or 4 slices every context index of every slice is
+reached evenly. With 3 or 5 slices the remainder spreads the tags unevenly,
+and with 5 slices 128 context indexes of slice 0 are never reached, because
+their 64 values of ``sel`` hold no multiple of five. Slice 0 then
+serves its flows on 384 contexts, and unrelated flows share a context there
+more often than in the other slices. This costs parallelism only, as above:
+the unreached contexts keep their reset state, and ordering and atomicity
+are not affected. The following table gives, for each ``NUM_SLICES`` and
+slice, the contexts that some tag reaches and how many values of ``h``
+(each the fold of 65,536 tags) fall on one reached context. It is printed
+by ``scripts/hash_contexts.py``, which first checks the example rows above.
+
+============  ============  ================  =====================
+NUM_SLICES    Slice         Contexts reached  Values of h a context
+============  ============  ================  =====================
+2             0             512 of 512        64
+2             1             512 of 512        64
+3             0             512 of 512        16 to 76
+3             1             512 of 512        26 to 56
+3             2             512 of 512        26 to 56
+4             0             512 of 512        32
+4             1             512 of 512        32
+4             2             512 of 512        32
+4             3             512 of 512        32
+5             0             384 of 512        16 to 72
+5             1             512 of 512        8 to 48
+5             2             512 of 512        8 to 48
+5             3             512 of 512        8 to 48
+5             4             512 of 512        8 to 48
+============  ============  ================  =====================
+
 
 4. Ingress
 ==========

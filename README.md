@@ -79,7 +79,11 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   stage reads 1.80% with the LEF's values (run record Sign-off,
   section 7).
 - With five slices the tag hash reaches only 384 of the 512 contexts of
-  slice 0, which the testbench found; the specification does not state it.
+  slice 0, which the testbench found. The specification's hash is fixed, so
+  this stays; the specification states it, with the contexts reached in
+  every slice for 2 to 5 slices, in its section Tag hash
+  (`scripts/hash_contexts.py`). It costs parallelism in slice 0, not
+  ordering or atomicity.
 - The locked limits set the cell ceiling at twice the planned size
   (`limits_cells` in `signoff/pending`).
 
