@@ -144,7 +144,7 @@ global_route -end_incremental
 route_changes
 
 # ----------------------------------------------------------------------------
-# Second pass: repairs on the wires of the first
+# Further passes: repairs on the wires of the pass before
 # ----------------------------------------------------------------------------
 # The first pass repairs on the wires of the routed stage, and its own
 # route moves neighbouring wires and clock branches. On the fourth routing
@@ -154,20 +154,44 @@ route_changes
 # first pass's margin of 0.03 ns the pass also padded the hundreds of ends
 # that the reroute had moved slightly under it (977 cells in a trial),
 # which would take the hold cells over 2% of the cell area.
-lassign [extract_corners [file join $::env(BUILD_DIR) eco_parasitics] 7_eco_first $extract_options] \
-    typ_spef slow_spef fast_spef
-read_spef -corner slow $slow_spef
-read_spef -corner fast $fast_spef
-eco_report eco_timing_first
+#
+# The second pass's own route can move a path again: on the sixth routing
+# run it repaired setup to +0.02 ns on estimated wires, and its route left
+# a clock gate's enable at -0.05 ns. So each pass's route is extracted in
+# turn, and a further pass repairs while setup or hold misses there, up to
+# the fourth pass. In these passes only a few ends miss, by little, and
+# the repair's default price of area against slack took back the buffer
+# that such an end needed (a weak gate before a long wire on the sixth
+# routing run), so the price is set to count area for less.
+proc worst_slacks {} {
+    return [list [worst_slack -max] [worst_slack -min]]
+}
 
-global_route -start_incremental
-set unchanged [placed_cells]
-repair_design
-repair_timing -setup -setup_margin 0.02
-repair_hold {-hold_margin 0 -hold_beyond 0.03}
-legalize_new_cells $unchanged
-global_route -end_incremental
-route_changes
+set_opt_config -area_per_period 10
+set last_pass 4
+for {set pass 2} {$pass <= $last_pass} {incr pass} {
+    set name [expr {$pass == 2 ? "7_eco_first" : "7_eco_pass[expr {$pass - 1}]"}]
+    lassign [extract_corners [file join $::env(BUILD_DIR) eco_parasitics] $name $extract_options] \
+        typ_spef slow_spef fast_spef
+    read_spef -corner slow $slow_spef
+    read_spef -corner fast $fast_spef
+    eco_report [expr {$pass == 2 ? "eco_timing_first" : "eco_timing_pass[expr {$pass - 1}]"}]
+    lassign [worst_slacks] setup hold
+    puts [format "ECO pass %d starts at setup %.3f ns, hold %.3f ns" $pass $setup $hold]
+    if {$pass > 2 && $setup >= 0 && $hold >= 0} {
+        break
+    }
+
+    global_route -start_incremental
+    set unchanged [placed_cells]
+    repair_design
+    repair_timing -setup -setup_margin 0.02
+    repair_hold {-hold_margin 0 -hold_beyond 0.03}
+    legalize_new_cells $unchanged
+    global_route -end_incremental
+    route_changes
+}
+puts "ECO passes: [expr {min($pass, $last_pass + 1) - 1}]"
 
 # ----------------------------------------------------------------------------
 # Fill
