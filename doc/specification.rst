@@ -1041,6 +1041,18 @@ it holds with all four groups shifting at 50% toggle. The block is signed off
 flat as one level, and the limit is taken from its own TopMetal2 taps. The
 drop ahead of the taps belongs to the level above.
 
+The cell rails are 0.44 um Metal1 rails along every row. Each rail has a
+vertical TopMetal1 strap and a horizontal TopMetal2 strap in every 45.6 um,
+both 12 um wide, with VDD and VSS half a pitch apart, so that each layer
+covers 53% of the core. A rail reaches its TopMetal1 strap through a via
+stack with two cuts a level, which closes few Metal2 to Metal4 tracks. Over
+the SRAMs, 3 um Metal5 straps every 24 um cross the SRAMs' Metal4 supply
+stripes and join TopMetal1. Since the drop grows with the distance from the
+taps along the straps, the strap width sets most of it: with 6 um TopMetal1
+and 8 um TopMetal2 straps the own check read 1.94% at 1.25 times the
+workload, and with 12 um straps it reads 1.27%, while sign-off reads 0.67%
+at the workload (run record Whole sign-off, section 8).
+
 
 15. Timing budgets
 ==================

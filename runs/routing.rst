@@ -461,3 +461,110 @@ takes it out of the repair. The routing
 part of the sign-off (lock, design, structure, macros, grid and routing,
 19 min) passed on this stage. The whole sign-off is in the run record
 Sign-off, section 7.
+
+
+12. Sixth routing run
+=====================
+
+12.1 Wider straps
+-----------------
+
+The own check of the drop at 1.25 times the workload read 1.94% of the
+supply on VSS on the fifth run's final stage, against 2%. The drop rises
+steadily from about 4 mV beside the taps on the south edge to about
+18.5 mV (median of a 250 um tile) in the north-west arm, and the worst pin
+of a tile lies 1 to 5 mV above the tile's median, so most of the drop lies
+in the TopMetal1 and TopMetal2 straps and not in the rails and their via
+stacks. The straps of that final stage were widened on their centre lines
+in a copy of the database, and the own check was run on each copy with
+the fifth whole sign-off's instance powers and typical parasitics. The via
+arrays between the straps kept their cuts, so the figures are slightly
+pessimistic.
+
+============================  ======================  ======================
+TopMetal1 and TopMetal2       VDD at 1.25 times       VSS at 1.25 times
+strap widths (um)             (mV, % of 1.2 V)        (mV, % of 1.2 V)
+============================  ======================  ======================
+6 and 8 (fifth run)           22.45 (1.870%)          23.23 (1.936%)
+12 and 8                      18.48 (1.540%)          19.50 (1.625%)
+18 and 8                      16.94 (1.412%)          18.04 (1.503%)
+10 and 16                     16.75 (1.396%)          17.93 (1.494%)
+12 and 12                     16.54 (1.378%)          17.71 (1.476%)
+18 and 12                     15.37 (1.281%)          16.62 (1.385%)
+24 and 16                     13.78 (1.148%)          15.13 (1.261%)
+============================  ======================  ======================
+
+Both layers were set to 12 um (commit ``4576ba8``), which covers 53% of
+the core on each and stays well under the kit's global density limit of
+70%. The first straps' offsets had placed their centre lines, so the
+offsets stayed, and all but 187 of the 23,902 rail via stacks down to
+Metal1 stayed where they were; those that moved sit where a rail ends
+under a strap. The grid stage now warns for 148 rail ends at x =
+686.9 um, where the wider VDD strap overlaps a rail by 0.4 um only, too
+little for a via; each of those rails is joined by the next straps to
+the east.
+
+12.2 Route stage
+----------------
+
+The sixth routing run was built by ``make final`` from a clean checkout
+of commit ``4576ba8`` on eight threads. Placement gave a WNS of -0.30 ns
+and 19,871 tracks of global-route overflow (-0.22 ns and 19,497 on the
+fifth run); the placement differs from the fifth run's, since the global
+router sees the moved via stacks. The router ended the route stage by
+itself with no violation::
+
+    violations by iteration: 56,448  5,744  736  510  366  123  8  46  8  5  0  1  0  0  0  3  0  0  0  0
+    detailed route 11.1 min, route stage 13.9 min, wiring check 0 faults
+
+12.3 ECO round
+--------------
+
+The ECO round of commit ``4576ba8`` (two passes) ended at setup -0.05 ns
+on its own extraction, at the enable of a clock gate in the ingress
+(``u_ingress.gen_fifo[3].u_noc_fifo.u_head_gate``). Its second pass had
+repaired setup to +0.02 ns on estimated wires, and its own route left the
+path 0.07 ns slower. On that path a three-input NAND, which has no
+larger size in the library, drives 81 fF with a slew of 1.14 ns. A trial
+in which the passes after the first extract each route and repair again
+while a miss is left reached the fourth pass at -0.007 ns and ended at
++0.01 ns, and each of its later repairs took back the buffer that the
+path needed, by the repair's default price of area against slack. With
+that price set to count area for less (commit ``ad1c290``) the round on
+the same routed stage went as follows (eight threads, own extraction).
+
+===================================  ============================
+Point                                Figure
+===================================  ============================
+Before the round                     setup -0.54 ns, hold -3.38 ns
+Hold cells taken out                 1,826
+First pass                           17 buffers for slew, 1,241
+                                     buffers and 1,543 cells
+                                     resized for setup, 2,450 hold
+                                     cells
+After the first pass                 setup -0.53 ns, hold +0.03 ns
+Second pass                          58 cells resized, 52 hold
+                                     cells, one antenna round
+After the second pass                setup -0.013 ns, hold +0.03 ns
+Third pass                           2 cells resized, 74 hold cells
+After the third pass                 setup +0.018 ns, hold +0.03 ns,
+                                     so the round stops
+After the round (fill, router)       setup +0.02 ns, hold +0.03 ns;
+                                     0 router violations, no
+                                     shorted net, wiring check 0
+                                     faults
+Hold cells at the end                2,589, 22,682 um2, 1.185%
+Whole round                          24.3 min
+===================================  ============================
+
+The hold of -3.38 ns before the round is the removal check from
+test_mode described in section 11.3. The round's final stage was built
+by ``make final`` in a checkout of commit ``ad1c290`` from the routed
+stage of the clean build of ``4576ba8``. The two commits differ only in
+``flow/gundi_evs/eco.tcl``, which no earlier stage reads, and eight-thread
+builds of the fifth run gave identical stages, so a build from a clean
+checkout of ``ad1c290`` is expected to repeat these stages; that was not
+run here.
+
+The routing part of the sign-off passed on this stage within the whole
+sign-off, which is in the run record Whole sign-off, section 8.

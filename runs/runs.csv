@@ -40,3 +40,9 @@ place_corner_10_wide,fa1c03e (10% wide variant),NUM_SLICES=5,placement and its g
 place_corner_20_wide,fa1c03e (20% wide variant),NUM_SLICES=5,placement and its global route (4 threads),-1.99,-31.2,,"23,069 tracks (corner 1,049)",,,,20% cell density 160 x 80 um south and 100 x 80 um north
 route_fifth,2d861d9,NUM_SLICES=5,route stage (8 threads),-0.36,-1.0,-0.15,"19,497 tracks at placement",0,,,global-route estimate; router ended by itself with 0 violations after 7.4 min (stage 15 min); two rings of wire
 eco_fifth,3e2fbc2 (built at 2d861d9),NUM_SLICES=5,ECO round on route_fifth and whole sign-off,0.011,0.0,0.025,,0,105040,1887967,two passes; 3642 hold cells taken out and 2248 at the end (1.146%); round 5.3 min; sign-off: 24 checks pass and none fails; open only bench coverage mutants gatesim goals (slice throughput); 212.81 mW; static drop 1.21%
+strap_whatif_fifth,2d861d9 (final stage copied),NUM_SLICES=5,own 1.25x drop check on the fifth final stage with widened TopMetal straps,,,,,,,,"TopMetal1/TopMetal2 6/8 um: VSS 1.936%; 12/8: 1.625%; 18/8: 1.503%; 10/16: 1.494%; 12/12: 1.476%; 18/12: 1.385%; 24/16: 1.261% (via arrays between the straps not widened)"
+place_sixth,4576ba8,NUM_SLICES=5,placement and its global route (8 threads),-0.30,-4.3,-0.62,"19,871 tracks",,,,12 um TopMetal1 and TopMetal2 straps on the fifth run's centre lines; 187 of 23902 rail via stacks moved
+route_sixth,4576ba8,NUM_SLICES=5,route stage (8 threads),-0.14,-0.7,-0.04,"19,871 tracks at placement",0,,,global-route estimate; router ended by itself with 0 violations after 11.1 min (stage 13.9 min); wiring check 0 faults
+eco_sixth_two_pass,4576ba8,NUM_SLICES=5,ECO round of 4576ba8 on route_sixth,-0.05,-0.07,0.03,,0,,,second pass repaired to +0.02 on estimated wires; its route left a clock gate enable in the ingress at -0.05 ns (own extraction); not signed off
+eco_sixth_trial,ad1c290 (default area price),NUM_SLICES=5,ECO round with repeated passes on route_sixth,0.01,0.0,0.03,,0,,,four passes (-0.53 / -0.052 / -0.007 ns at their starts); later repairs took back the buffer the path needed; 18.8 min; not signed off
+eco_sixth,ad1c290 (route stage built at 4576ba8),NUM_SLICES=5,ECO round on route_sixth and whole sign-off,0.035,0.0,0.029,,0,108329,1913601,three passes; 1826 hold cells taken out and 2589 at the end (1.185%); round 24.3 min; sign-off: 24 checks pass and none fails; open only bench coverage mutants gatesim goals (slice throughput); 211.06 mW; static drop 0.67%; own 1.25x drop 1.27%

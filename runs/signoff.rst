@@ -353,3 +353,84 @@ stage, the layout constraints with both corners loaded gave the same
 -0.024 ns, so the miss came from the ECO round's reroute after its hold
 repair and not from the constraints. The second pass of the round
 (commit ``3e2fbc2``) repairs on the round's own route.
+
+
+8. Sixth run
+============
+
+The sixth whole sign-off (``signoff run signoff/gundi_evs.toml
+--record``, signoff 1.6d) ran on the final stage of the sixth routing run
+(run record Routing, section 12): the grid of commit ``4576ba8`` with its
+12 um straps, built by ``make final`` from a clean checkout of that
+commit through the route stage on eight threads, and the ECO round of
+commit ``ad1c290`` on that routed stage. The configuration, constraints,
+testbench and pending rows are those of commit ``5cbe8ca``. It wrote
+``runs/signoff.csv``, which is committed as the command wrote it, and took
+1 h 49 min; DRC ended last. The verdict was::
+
+    SIGNOFF OPEN gundi_evs (not signed off): 24 passed; open: bench,
+    coverage, mutants, gatesim, goals
+
+No check failed, and the open checks are the same five as in the fifth
+run: the slice throughput bound and the checks that need every bench run
+to pass. ``signoff_excerpts.txt`` holds the lines of the report.
+
+=============  ======================================  ======================================
+Check          Fifth run (2d861d9)                     Sixth run (4576ba8, ECO of ad1c290)
+=============  ======================================  ======================================
+slack          57 of 57; setup +0.011 ns (capture,     57 of 57; setup +0.035 ns (func and
+               scan_en), +0.057 ns (func), recovery    capture, rel_valid[11] into the port's
+               +0.077 ns, hold +0.025 ns (fast)        rel_ready), recovery +0.121 ns, hold
+                                                       +0.029 ns (fast, func, shift and
+                                                       capture)
+ir             14.53 mV (1.21%)                        VSS 8.01 mV (0.668%), VDD 7.55 mV
+                                                       (0.629%), limit 1.6%
+power          212.81 mW                               211.06 mW
+cell area      1,887,970 um2                           1,913,601 um2 (108,329 cells)
+routing, lvs,  pass                                    pass; 0 router violations, 0 shorts,
+drc                                                    0 opens of 109,854 nets
+electrical     pass                                    pass (28 of 28)
+=============  ======================================  ======================================
+
+The sign-off's DRC notes that density was not checked. From the final
+DEF, the TopMetal1 and TopMetal2 straps cover 38.7% and 38.4% of the
+die's bounding box and about 51% of the L, inside the kit's global
+density window of 25% to 70% for both layers; the 6 um TopMetal1 straps
+of the earlier runs covered about 19% of the bounding box. The chip area
+that the kit's density deck takes for this GDS was not read.
+
+The project's own checks ran on the same final stage (``make
+own-checks`` with this run's typical parasitics and instance powers).
+The checks that CI runs on the placed stage, the scan simulations, the
+four-state reset simulation and the proof of the final netlist ran in a
+local ``make ci`` on eight threads from a clean checkout of commit
+``ad1c290``, whose placed, routed and final stages were identical to the
+signed-off ones (same DEF files).
+
+======================  =============================================  ======
+Check                   Figure                                         Result
+======================  =============================================  ======
+Hold buffers            2,589 cells, 22,682 um2, 1.185% of 1,913,601   pass
+Utilization over the L  66.3% final, 64.1% placed, 62.0% at the start   report
+Shift drop              78.1 mW, VDD 5.13 mV (0.427%), VSS 5.11 mV      pass
+                        (0.425%)
+Drop at 1.25 times      264 mW, VDD 15.19 mV (1.266%), VSS 12.99 mV     pass
+the workload            (1.083%)
+Floorplan               pins by side, regions, layers                   pass
+Scan chains             16 chains of 1,058 to 1,059 flops, groups       pass
+                        24.99 to 25.01%
+Scan shift simulation   16 chains, 16,936 flops, 5 windows, 4 capture   pass
+                        stops
+Reset simulation        outputs known after each reset                  pass
+Early sign-off          lock, exceptions, constrained, sdc on the       pass
+                        placed DEF
+Hand-off views          every view written; abstract and the three      pass
+                        modes' flat constraints checked
+======================  =============================================  ======
+
+The drop at 1.25 times the workload fell from 1.94% to 1.27% of the
+supply, and the sign-off's static drop at the workload from 1.21% to
+0.67%; the closest margin of the block is now the setup slack. The own
+check at 1.25 times still reads more than 1.25 times the sign-off's drop
+(VDD 15.19 mV against 7.55 mV), as in the fifth run; how the sign-off's
+grid model treats the vias was not read.

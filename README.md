@@ -6,13 +6,14 @@ keeps them in per-flow pending lists in five scheduling slices, and hands
 each flow's events one at a time to the least-loaded eligible core of
 sixteen, so that no two cores ever work on one atomic flow at once. An
 AHB-Lite slave on the fabric clock sets core masks and group weights and
-reads the counters. The block is one flat level of about 105,000 routed
+reads the counters. The block is one flat level of 108,329 routed
 cells and 23 SRAMs on an L-shaped outline of 3497.28 x 2698.92 um.
 
 ![Routed layout](runs/layout_route.png)
 
-The picture is the final stage of the fifth routing run, built from
-commit `2d861d9` (run record Routing, section 11): the dispatch ports in
+The picture is the final stage of the sixth routing run, built from
+the grid of commit `4576ba8` and the ECO round of commit `ad1c290` (run
+record Routing, section 12): the dispatch ports in
 the west strip, the queue SRAM column beside them, four slices in two
 pairs of SRAM rows in the south half with the fenced add FIFOs of slices
 0 to 3 in their channels under the middle open width, and the fifth slice
@@ -23,9 +24,9 @@ corner are kept sparse for the wires that pass it. It was drawn by
 ## Status
 
 The design is **not signed off**, because the slice throughput misses
-its bound. The fifth whole sign-off, on the final stage of the fifth
-routing run built from commit `2d861d9`, passed 24 checks and failed
-none. Setup, hold, recovery and removal pass in every mode and corner,
+its bound. The sixth whole sign-off, on the final stage of the sixth
+routing run (route stage built from a clean checkout of commit `4576ba8`,
+ECO round of commit `ad1c290`), passed 24 checks and failed none. Setup, hold, recovery and removal pass in every mode and corner,
 as do routing, antenna, DRC, LVS, the grid, static drop, the electrical
 limits, equivalence and the crossings. Its verdict was SIGNOFF OPEN, with
 bench, coverage, mutants, gatesim and goals open. All five are the
@@ -36,28 +37,28 @@ stand in `signoff/pending`.
 
 | Target (requirements)                          | Measured                                                   | Run |
 |------------------------------------------------|------------------------------------------------------------|-----|
-| About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,914 synthesized at 5 slices, 105,040 in the final stage | fifth whole sign-off and `check_hold_area.tcl`, 2d861d9 |
-| Utilization 62% over the L                      | 62.0% at the start, 64.2% placed, 65.9% in the final stage | `check_utilization.tcl`, 2d861d9 |
-| Placed WNS within 5% of the period (-0.39 ns)   | -0.22 ns                                                   | fifth routing run, fa1c03e |
-| 128 MHz at the slow corner, routed              | setup +0.011 ns (capture, scan_en), +0.057 ns (func), recovery +0.077 ns; 212.81 mW on the workload | fifth whole sign-off, 2d861d9 |
-| Hold closed in shift and functional modes       | +0.025 ns at the fast corner in func, shift and capture    | fifth whole sign-off, 2d861d9 |
-| Hold buffers under 2% of cell area              | 1.146%, 2,248 cells                                        | `check_hold_area.tcl`, 2d861d9 |
-| Static drop at the workload (1.6%)              | VDD 14.53 mV (1.21%)                                       | fifth whole sign-off, 2d861d9 |
-| Functional drop at 1.25x the workload (2%)      | VDD 22.45 mV (1.87%), VSS 23.23 mV (1.94%)                 | `make check-ir-func`, 2d861d9 |
-| Shift drop, four groups at 50% toggle (2%)      | VDD 7.47 mV (0.62%), VSS 7.48 mV (0.62%)                   | `make check-ir-shift`, 2d861d9 |
-| Clock arrival at port registers within 0.5 ns   | passes in every mode and corner                            | fifth whole sign-off, 2d861d9 |
-| Slew, capacitance and fanout limits             | pass in every mode and corner                              | fifth whole sign-off, 2d861d9 |
-| Detailed routing with no violation              | route stage and ECO round end with 0 router violations; sign-off routing passes | fifth routing run and whole sign-off, 2d861d9 |
-| Antenna, DRC, LVS                               | pass                                                       | fifth whole sign-off, 2d861d9 |
-| Release to queue write at most 8 cycles         | 8                                                          | fifth whole sign-off, 2d861d9 |
-| One slice operation every 2 cycles              | 2.32 cycles (open, six attempts, best 2.13)                | fifth whole sign-off, 2d861d9 |
-| Bench on the gate netlists                      | every run passes on the synthesized and the final netlist but test=weight0 | fifth whole sign-off, 2d861d9 |
-| 16 chains within 5 flops, groups 23 to 27%      | 16,936 flops in 16 chains of 1,058 to 1,059, 24.99 to 25.01% a group; shift simulation passes | `make check-chains scan-sim`, 2d861d9 |
-| Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks             | fifth whole sign-off, 2d861d9 |
+| About 105,000 cells, `NUM_SLICES` 2 to 5        | 75,914 synthesized at 5 slices, 108,329 in the final stage | sixth whole sign-off and `check_hold_area.tcl`, ad1c290 |
+| Utilization 62% over the L                      | 62.0% at the start, 64.1% placed, 66.3% in the final stage | `check_utilization.tcl`, ad1c290 |
+| Placed WNS within 5% of the period (-0.39 ns)   | -0.30 ns                                                   | sixth routing run, 4576ba8 |
+| 128 MHz at the slow corner, routed              | setup +0.035 ns (func and capture, `rel_valid[11]`), recovery +0.121 ns; 211.06 mW on the workload | sixth whole sign-off, ad1c290 |
+| Hold closed in shift and functional modes       | +0.029 ns at the fast corner in func, shift and capture    | sixth whole sign-off, ad1c290 |
+| Hold buffers under 2% of cell area              | 1.185%, 2,589 cells                                        | `check_hold_area.tcl`, ad1c290 |
+| Static drop at the workload (1.6%)              | VSS 8.01 mV (0.67%), VDD 7.55 mV (0.63%)                   | sixth whole sign-off, ad1c290 |
+| Functional drop at 1.25x the workload (2%)      | VDD 15.19 mV (1.27%), VSS 12.99 mV (1.08%)                 | `make check-ir-func`, ad1c290 |
+| Shift drop, four groups at 50% toggle (2%)      | VDD 5.13 mV (0.43%), VSS 5.11 mV (0.43%)                   | `make check-ir-shift`, ad1c290 |
+| Clock arrival at port registers within 0.5 ns   | passes in every mode and corner                            | sixth whole sign-off, ad1c290 |
+| Slew, capacitance and fanout limits             | pass in every mode and corner                              | sixth whole sign-off, ad1c290 |
+| Detailed routing with no violation              | route stage and ECO round end with 0 router violations; sign-off routing passes | sixth routing run and whole sign-off, ad1c290 |
+| Antenna, DRC, LVS                               | pass                                                       | sixth whole sign-off, ad1c290 |
+| Release to queue write at most 8 cycles         | 8                                                          | sixth whole sign-off, ad1c290 |
+| One slice operation every 2 cycles              | 2.32 cycles (open, six attempts, best 2.13)                | sixth whole sign-off, ad1c290 |
+| Bench on the gate netlists                      | every run passes on the synthesized and the final netlist but test=weight0 | sixth whole sign-off, ad1c290 |
+| 16 chains within 5 flops, groups 23 to 27%      | 16,936 flops in 16 chains of 1,058 to 1,059, 24.99 to 25.01% a group; shift simulation passes | `make check-chains scan-sim` in a local `make ci`, ad1c290 |
+| Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks             | sixth whole sign-off, ad1c290 |
 | Coverage 90% of lines and branches              | 99.8% and 99.7% without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
 | Mutants 26 of 30 and 14 of 20                   | 26 of 30 and 19 of 20 without run test=weight0 (open in sign-off) | run record Coverage and mutants, db9dbb3 |
-| Hand-off views                                  | GDS, L-shaped LEF, netlist, SPEF, timing views for three modes at three corners and flat constraints; both view checks pass | `make handoff`, 2d861d9 |
-| Whole sign-off                                  | SIGNOFF OPEN: 24 checks pass, none fails; bench, coverage, mutants, gatesim and goals open | run record Sign-off, section 7 |
+| Hand-off views                                  | GDS, L-shaped LEF, netlist, SPEF, timing views for three modes at three corners and flat constraints; both view checks pass | `make handoff`, ad1c290 |
+| Whole sign-off                                  | SIGNOFF OPEN: 24 checks pass, none fails; bench, coverage, mutants, gatesim and goals open | run record Sign-off, section 8 |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
@@ -70,14 +71,19 @@ Open items stand in `signoff/pending` with their figures. The main ones:
   Slice throughput). The weight-0 run fails on the same bound, in RTL and
   gate-level simulation, which keeps coverage and the mutants open in
   sign-off.
-- The functional drop at 1.25 times the workload is 1.94% on VSS against
-  2%, the closest margin of the block. The own check solves the grid with
-  the technology LEF's via resistances, and reads up to 1.9 times the
-  sign-off's drop at some pins where a linear model gives 1.25. Drop
-  figures of the own checks before the fifth run were taken with a tenth
-  of those via resistances and were optimistic; the fourth run's final
-  stage reads 1.80% with the LEF's values (run record Sign-off,
-  section 7).
+- The own drop check at 1.25 times the workload reads about twice the
+  sign-off's static drop at the workload (VDD 15.19 mV against 7.55 mV),
+  where a linear model gives 1.25 times. The own check solves the grid
+  with the technology LEF's via resistances; how the sign-off's grid
+  model treats the vias was not read. With the 12 um straps of the sixth
+  run both figures pass with wide margins (1.27% against 2%, 0.67%
+  against 1.6%). Drop figures of the own checks before the fifth run were
+  taken with a tenth of those via resistances and were optimistic (run
+  record Sign-off, section 7).
+- The sign-off's DRC does not check density. From the final DEF the
+  TopMetal1 and TopMetal2 straps cover about 38% of the die's bounding box
+  and 51% of the L, inside the kit's global window of 25% to 70% (run
+  record Sign-off, section 8).
 - With five slices the tag hash reaches only 384 of the 512 contexts of
   slice 0, which the testbench found. The specification's hash is fixed, so
   this stays; the specification states it, with the contexts reached in
@@ -119,13 +125,12 @@ final stage, the hold-buffer, utilization and shift drop checks, and the
 proof that the final netlist equals the RTL. The layout part of the
 sign-off runs in two parts, the routing checks and then the timing checks
 on the extracted parasitics, and each part prints its failed and open
-items again at its end. CI passed on commit `986fc70` in 2 h 3 min, with
-the route and the ECO round of the fourth routing run's scripts. Since
-commit `fa1c03e` the router ends the route stage with no violation in
-about 7 minutes of detailed routing, and the ECO round takes about 5
-minutes, on eight threads. A local run of `make ci` on eight threads from
-a clean checkout of commit `eecf18e` passed in 1 h 18 min, and its final
-stage was identical to the one of the fifth whole sign-off.
+items again at its end. CI passed on commit `d1584bb` in 1 h 17 min,
+with the scripts of the fifth routing run. On the sixth routing run the
+router ends the route stage with no violation after about 11 minutes of
+detailed routing, and the ECO round, which since commit `ad1c290`
+extracts and repairs again while its own route leaves a miss, takes about
+24 minutes on eight threads.
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
@@ -169,8 +174,8 @@ the L, taken from the die outline in the database, as OVERLAP rectangles
 and clips every obstruction to it. An obstruction that crosses an edge of
 the notch is cut back to the L, and one wholly inside the notch is
 dropped, so the top can place and route in the notch. On the final stage
-named below, 322 of the writer's obstructions were clipped and 13 were
-dropped, which leaves 18,502.
+named below, 296 of the writer's obstructions were clipped and 13 were
+dropped, which leaves 18,948.
 
 The platform's extraction rules are nominal, so the typical file is the
 extraction itself. As a corner estimate, the slow and fast files carry 12%
@@ -202,17 +207,17 @@ table gives what they require and what they found on that route.
 
 | Check                          | Requires                                                          | Result |
 |--------------------------------|-------------------------------------------------------------------|--------|
-| `scripts/check_abstract.tcl`   | read back with the technology LEF alone, the die's size, OVERLAP equal to the DEF's die outline, no obstruction or pin shape outside the L, every port of the DEF as a pin, a power and a ground pin | PASS: 3497.28 x 2698.92 um, OVERLAP of 2 rectangles over 7,112,477 um2, 18,502 obstructions and no obstruction or pin shape outside the L, 1,942 signal pins with VDD and VSS |
-| `scripts/check_handoff_sdc.tcl` | each mode's file read back in a fresh session on `gundi_evs.v` with no `source` line, error or warning (an object that the netlist lacks is a warning) | PASS in func, shift and capture on 105,063 cells, seven clocks in each |
+| `scripts/check_abstract.tcl`   | read back with the technology LEF alone, the die's size, OVERLAP equal to the DEF's die outline, no obstruction or pin shape outside the L, every port of the DEF as a pin, a power and a ground pin | PASS: 3497.28 x 2698.92 um, OVERLAP of 2 rectangles over 7,112,477 um2, 18,948 obstructions and no obstruction or pin shape outside the L, 1,942 signal pins with VDD and VSS |
+| `scripts/check_handoff_sdc.tcl` | each mode's file read back in a fresh session on `gundi_evs.v` with no `source` line, error or warning (an object that the netlist lacks is a warning) | PASS in func, shift and capture on 108,352 cells, seven clocks in each |
 
 Note that the views carry the status of the route they come from. The
 extraction keeps its parasitics despite shorts and opens, so that a route
 that is not clean still gives views.
 
-The figures of this section come from the final stage of the fifth
-routing run (row `eco_fifth` of `runs/runs.csv`, built from commit
-`2d861d9`), on which `make -j2 handoff` with two threads a session took
-about 10 min beside the whole sign-off. The session times below were measured on the one-hour
+The figures of this section come from the final stage of the sixth
+routing run (row `eco_sixth` of `runs/runs.csv`, ECO round of commit
+`ad1c290`), on which `make -j2 handoff` with two threads a session took
+about 5 min beside a local `make ci`. The session times below were measured on the one-hour
 route of commit `5f0c262` with `make -j3 handoff`.
 
 | Session                                  | Wall time   | Peak memory | Output size |
