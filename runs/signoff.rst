@@ -405,7 +405,8 @@ The checks that CI runs on the placed stage, the scan simulations, the
 four-state reset simulation and the proof of the final netlist ran in a
 local ``make ci`` on eight threads from a clean checkout of commit
 ``ad1c290``, whose placed, routed and final stages were identical to the
-signed-off ones (same DEF files).
+signed-off ones (same DEF files). That run passed in 1 h 40 min, its first
+hour beside this sign-off.
 
 ======================  =============================================  ======
 Check                   Figure                                         Result

@@ -130,7 +130,10 @@ with the scripts of the fifth routing run. On the sixth routing run the
 router ends the route stage with no violation after about 11 minutes of
 detailed routing, and the ECO round, which since commit `ad1c290`
 extracts and repairs again while its own route leaves a miss, takes about
-24 minutes on eight threads.
+24 minutes on eight threads. A local run of `make ci` on eight threads
+from a clean checkout of commit `ad1c290`, beside the sixth whole
+sign-off for its first hour, passed in 1 h 40 min, and its placed, routed
+and final stages were identical to the signed-off ones.
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
