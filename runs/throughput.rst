@@ -354,7 +354,76 @@ combination.
 None of these changes was taken into the RTL. The candidates are kept
 outside the repository.
 
-6. Open
+6. Two events per core with deeper add FIFOs
+============================================
+
+6.1 Change
+----------
+
+The first form of section 5 (two events per core) was combined with add
+FIFOs of four and of eight entries, with the slice's class order of the
+RTL. The FIFO keeps its ports and stays in order, with a registered head
+and one gated clock per entry. With two entries it gave exactly the
+figures of the first form on all ten runs, which checks the rewritten
+FIFO. The figures come from the probe bench, and for eight entries the
+sign-off bench binary gave the same figures on seeds 2 to 5.
+
+6.2 Figures
+-----------
+
+The following table gives the slowest slice of each run.
+
+=====================  ============================  ============================
+Add FIFO entries       Workload, seeds 1 to 5        Weight0, seeds 1 to 5
+=====================  ============================  ============================
+2 (section 5)          2.36 2.37 2.37 2.39 2.40      2.36 2.42 2.40 2.39 2.38
+4                      2.20 2.26 2.24 2.25 2.28      2.19 2.26 2.27 2.25 2.19
+8                      2.15 2.20 2.24 2.13 2.16      2.13 2.15 2.20 2.14 2.13
+=====================  ============================  ============================
+
+The next table gives seed 1 of the workload. The loop is measured as in
+section 5.3.
+
+===============================  ==============  ==============  ==============
+Item                             2 entries       4 entries       8 entries
+===============================  ==============  ==============  ==============
+Add transfers a cycle, per port  0.366, 0.366    0.392, 0.379    0.418, 0.415
+Idle slots, slowest slice        15.4%           9.1%            7.0%
+Loop (cycles)                    13.5            20.1            20.5
+Request wait at a slice          9.7             15.5            16.2
+Events in the block at the end   37              95              1,561
+===============================  ==============  ==============  ==============
+
+With eight entries and a window of 128,000 cycles on seed 1, the block
+holds about 2,200 events, the packet port stops on the room check (0.28
+and 0.22 transfers a cycle against 0.53 and 0.58 on the interconnect
+port), and the figures stay at 2.16 and 2.14, so this is the steady state.
+The whole bench passes 14 of its 16 runs with either depth. Run
+``+test=weight0`` misses its bound (2.131 and 2.191), and ``+test=full``
+fails with 491 and 487 events not yet offered in the fullest slice
+against at most 483, because the events in the deeper FIFOs are not
+counted by the packet port's room check. The release to queue figure
+stays at 8 cycles. The data flops of the ten FIFOs grow from 2,200 to
+4,400 and 8,800, which is about 4,400 and 13,000 cells with their read
+multiplexers (counted, not synthesized), on top of the 7,080 cells of
+the two event registers. Nothing was synthesized or timed.
+
+6.3 Findings
+------------
+
+Deeper FIFOs raise the rate of the add ports as intended, and with eight
+entries the ports take more events than the cores drain, so the block
+fills. Once the slices are busy, however, a dispatch request waits about
+16 cycles at its slice, and the loop of a core returns to about 20.5
+cycles, above the 18.6 that 2.00 needs. The slowest slice still idles in
+7% of its slots while others hold waiting requests, because each core
+has its next event in one slice at a time, and a core whose event waits
+at a busy slice makes no request to an idle one. The combination reaches
+the add rate that section 7 names but not the loop, at a cost of up to
+20,000 cells, and nothing was taken into the RTL.
+
+
+7. Open
 =======
 
 A buffer at the ingress only moves the point at which the busiest slice
@@ -367,4 +436,9 @@ slice idles in 9 to 15% of its slots. The bound needs both a core loop under
 18.6 cycles and add ports in which a slice with a full FIFO no longer holds
 back the events behind it. The second event register costs about 7,000
 cells, over 6% of the planned size, and its event must count against the
-room of its slice. The bound stays listed in ``signoff/pending``.
+room of its slice. With deeper add FIFOs as well (section 6) the slices
+become busy and the wait of the dispatch requests at them brings the loop
+back to about 20.5 cycles, and the slowest slice still idles in 7% of its
+slots, at 2.13 to 2.24. A slice whose dispatch requests are served within
+a few cycles while it is busy, with an even share of work per event, would
+be needed as well. The bound stays listed in ``signoff/pending``.

@@ -51,7 +51,7 @@ stand in `signoff/pending`.
 | Detailed routing with no violation              | route stage and ECO round end with 0 router violations; sign-off routing passes | sixth routing run and whole sign-off, ad1c290 |
 | Antenna, DRC, LVS                               | pass                                                       | sixth whole sign-off, ad1c290 |
 | Release to queue write at most 8 cycles         | 8                                                          | sixth whole sign-off, ad1c290 |
-| One slice operation every 2 cycles              | 2.32 cycles (open, six attempts, best 2.13)                | sixth whole sign-off, ad1c290 |
+| One slice operation every 2 cycles              | 2.32 cycles (open, seven attempts, best 2.13)              | sixth whole sign-off, ad1c290 |
 | Bench on the gate netlists                      | every run passes on the synthesized and the final netlist but test=weight0 | sixth whole sign-off, ad1c290 |
 | 16 chains within 5 flops, groups 23 to 27%      | 16,936 flops in 16 chains of 1,058 to 1,059, 24.99 to 25.01% a group; shift simulation passes | `make check-chains scan-sim` in a local `make ci`, ad1c290 |
 | Routed netlist equal to the RTL                 | proved by the sign-off's equiv and rtl checks             | sixth whole sign-off, ad1c290 |
@@ -64,11 +64,14 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 
 - The slice throughput is 2.32 cycles per operation against 2.00. Both
   add ports are served in order, so the slice whose FIFO is full holds
-  them back and the others idle in 9 to 14% of their slots. Six measured
-  changes missed the bound (best 2.13 on the bench seed). The last, a
-  dispatch port with two event registers, cut each core's loop from 22 to
-  14 cycles, and the in-order add ports then paced the slices (run record
-  Slice throughput). The weight-0 run fails on the same bound, in RTL and
+  them back and the others idle in 9 to 14% of their slots. Seven measured
+  changes missed the bound (best 2.13 on the bench seed). A dispatch port
+  with two event registers cut each core's loop from 22 to 14 cycles, and
+  the in-order add ports then paced the slices. With
+  deeper add FIFOs as well, the ports kept up, but the busy slices held
+  the dispatch requests for about 16 cycles and the loop returned to
+  about 20.5 cycles (2.13 to 2.24, run record Slice throughput, section
+  6). The weight-0 run fails on the same bound, in RTL and
   gate-level simulation, which keeps coverage and the mutants open in
   sign-off.
 - The own drop check at 1.25 times the workload reads about twice the
