@@ -23,5 +23,7 @@ PNR_EXTRACT  = -allow_connection_faults
 RUN_SIM      = $(SIM_TOOL) sim --threads 2
 # equivalence: run a job file
 RUN_EQUIV    = $(EQUIV_TOOL) --config
-# layout: the layout tool's own wiring check, sourced by the routed stages
-PNR_HOOKS    = ROUTE_CHECK_TCL=$(abspath tools/route_check.tcl)
+# layout: the layout tool's own wiring check, sourced by the routed stages,
+# and its own repair options, sourced by every stage
+PNR_HOOKS    = ROUTE_CHECK_TCL=$(abspath tools/route_check.tcl) \
+               REPAIR_OPTIONS_TCL=$(abspath tools/repair_options.tcl)
