@@ -201,7 +201,7 @@ stage_save 5_1_tree
 # The scan_en paths into the scan flops keep the tree's latency in their
 # input delay under a max_delay that ignores clock latency, so they stay
 # missed. They would otherwise end the setup repair early for all other ends.
-set_opt_config -close_reachable 1
+repair_close_reachable
 repair_timing -setup -setup_margin 0.05
 
 # Hold repair with 0.1 ns of margin into the SRAMs and 0.05 elsewhere. The

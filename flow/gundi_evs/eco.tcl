@@ -127,7 +127,7 @@ if {[info exists ::env(ECO_EDITS)]} {
     source $::env(ECO_EDITS)
 } else {
     repair_design
-    set_opt_config -close_reachable 1
+    repair_close_reachable
     repair_timing -setup
     # In the shift mode the AHB ports are timed against shift_clk0 from the
     # mean arrival of all its registers, which the fabric interface's
@@ -167,7 +167,7 @@ proc worst_slacks {} {
     return [list [worst_slack -max] [worst_slack -min]]
 }
 
-set_opt_config -area_per_period 10
+repair_area_price 10
 set last_pass 4
 for {set pass 2} {$pass <= $last_pass} {incr pass} {
     set name [expr {$pass == 2 ? "7_eco_first" : "7_eco_pass[expr {$pass - 1}]"}]
@@ -186,7 +186,7 @@ for {set pass 2} {$pass <= $last_pass} {incr pass} {
     set unchanged [placed_cells]
     repair_design
     repair_timing -setup -setup_margin 0.02
-    repair_hold {-hold_margin 0 -hold_beyond 0.03}
+    repair_hold [list -hold_margin 0 {*}[hold_beyond_options 0.03]]
     legalize_new_cells $unchanged
     global_route -end_incremental
     route_changes

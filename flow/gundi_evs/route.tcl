@@ -56,7 +56,7 @@ set sram_clock_pins [concat \
 repair_design
 # Setup repair goes on past the scan_en paths that stay missed, and hold
 # repair follows the clock stage.
-set_opt_config -close_reachable 1
+repair_close_reachable
 repair_timing -setup
 
 # test_mode is constant in every sign-off mode and changes only with the

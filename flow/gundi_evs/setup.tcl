@@ -10,6 +10,15 @@ set sram_dir     [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref sg13g2_sram]
 source [file join $project_dir flow lib stage.tcl]
 source [file join $project_dir flow lib query.tcl]
 
+# Repair options that not every layout tool has. The hook
+# REPAIR_OPTIONS_TCL gives them; without it these steps do nothing.
+proc repair_close_reachable {} {}
+proc repair_area_price {ratio} {}
+proc hold_beyond_options {time} {
+    return {}
+}
+stage_hook REPAIR_OPTIONS_TCL
+
 if {![info exists ::env(BUILD_DIR)]} {
     error "BUILD_DIR is not set"
 }
