@@ -568,3 +568,16 @@ run here.
 
 The routing part of the sign-off passed on this stage within the whole
 sign-off, which is in the run record Whole sign-off, section 8.
+
+12.4 Repair options in a hook
+-----------------------------
+
+Three repair options that the clock, route and ECO stages used belong to
+the layout tool and not to OpenROAD: setup repair that also closes the
+ends within its reach, the price of area against slack, and hold repair
+that aims the missed ends past the margin. Since commit ``e79db8a`` the
+stages call them as steps that do nothing unless the hook
+``tools/repair_options.tcl`` gives them. The clock, route and ECO stages
+were built again with it on eight threads from the placed stage of the
+clean build of ``ad1c290``, and their DEFs were identical to those of the
+sixth routing run.

@@ -136,7 +136,10 @@ extracts and repairs again while its own route leaves a miss, takes about
 24 minutes on eight threads. A local run of `make ci` on eight threads
 from a clean checkout of commit `ad1c290`, beside the sixth whole
 sign-off for its first hour, passed in 1 h 40 min, and its placed, routed
-and final stages were identical to the signed-off ones.
+and final stages were identical to the signed-off ones. The clock, route
+and ECO stages of commit `e79db8a`, which takes the layout tool's own
+repair options from a hook, gave the same stages again (run record
+Routing, section 12.4).
 
 | Target              | Does                                                    |
 |---------------------|---------------------------------------------------------|
