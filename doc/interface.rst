@@ -313,8 +313,9 @@ depth falls, when a configuration copy lands, and when an enqueue of the group
 was denied because another slice won the same queue SRAM or the last place of
 the same queue in that cycle. A granted retry is followed by the next retry of
 its group, and two retries of one group start at least 8 cycles apart. A group whose handles have waited through 16 depth
-falls makes its next pick with the depth limit set aside, so the pick needs
-only fewer than 128 handles in the chosen queue. Its count then starts again.
+falls makes its picks with the depth limit set aside, so a pick needs only
+fewer than 128 handles in the chosen queue, until a retry of the group is
+granted. Its count then starts again.
 A lighter group therefore progresses while a heavier group keeps the eligible
 queues near its own limit.
 

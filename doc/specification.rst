@@ -401,10 +401,12 @@ A group with a low weight can wait for ever while a heavier group keeps every
 eligible queue at or above the lighter group's limit. Each slice therefore
 counts, for each group, the depth falls that happen while the group has
 waiting handles. After 16 of them the group is aged. Its retry then waits for
-``room_any[g]`` instead of ``room_limit[g]``, and its next pick sets the depth
-limit aside and needs only fewer than 128 handles in the chosen queue. The
-count then starts again. The guard lets one handle pass for every 16 depth
-falls, so it cannot take the queues from the heavier group.
+``room_any[g]`` instead of ``room_limit[g]``, and its picks set the depth
+limit aside and need only fewer than 128 handles in the chosen queue. The
+group stays aged until a retry of it is granted, so a pick that loses its
+enqueue to another slice keeps the aging, and the count then starts again.
+The guard lets one handle pass for every 16 depth falls, so it cannot take the
+queues from the heavier group.
 
 5.7 Initialization
 ------------------

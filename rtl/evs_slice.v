@@ -1089,8 +1089,9 @@ module evs_slice #(
                     wait_armed[k] <= wait_armed[k] | depth_fall | cfg_landed;
                 end
 
-                // starvation guard
-                if (retry_sent && a_group == k[3:0] && a_aged) begin
+                // starvation guard: the group stays aged until a retry of it
+                // is granted, so a lost enqueue race keeps its aging
+                if (commit_pop && f_group == k[3:0]) begin
                     wait_aged[k] <= 1'b0;
                     wait_age[k]  <= 4'd0;
                 end else if (!wait_nz[k]) begin
