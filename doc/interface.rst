@@ -13,6 +13,7 @@ Gundi-EVS Interface
 .. |L_CFG_COPY|         replace:: 4
 .. |L_ACTIVE_FALL|      replace:: 3
 .. |L_FABRIC_EXIT|      replace:: 3
+.. |L_ACTIVE_COPY|      replace:: 13
 .. |W_READ|             replace:: 0
 .. |W_COUNTER|          replace:: 6
 .. |L_SHIFT_START|      replace:: 4
@@ -300,7 +301,10 @@ G6. Parallel events hold no flow. A parallel event may be dispatched while an
     order among themselves at the ports.
 
 G7. Load. Among the eligible cores the pick takes the one with the fewest
-    queued handles, and ties go to a start core that rotates after every pick.
+    queued handles, and ties go to a start core that rotates. It advances by one
+    with every add of a parallel event or of an atomic event of a free flow,
+    every release that pops a pending event and every retry, whatever the
+    outcome of the pick.
 
 4.2 Waiting handles and the starvation guard
 --------------------------------------------
@@ -374,8 +378,9 @@ the testbench must accept either order.
     the same register
 12  A counter read while the scheduler domain   The read completes at once, with data 0 and OKAY.
     is in reset or initializing
-13  ``sched_rst_n`` asserted while a counter    The read completes by the ``fabric_clk`` edge |L_ACTIVE_FALL|
-    read waits                                  after the assertion, with OKAY and either 0 or the counter value
+13  ``sched_rst_n`` asserted while a counter    ``ahb_hreadyout`` is high from the ``fabric_clk`` edge
+    read waits                                  |L_ACTIVE_FALL| after the assertion, so the read completes by
+                                                the next edge, with OKAY and either 0 or the counter value
                                                 from before the reset. An assertion within about one cycle of
                                                 the read's completion can return a mixture of the value's bits
                                                 and 0. An answer that arrives late never completes a later read.
@@ -411,9 +416,11 @@ Transfer                                           Wait states
 =================================================  ==========================
 Write, any address                                 0
 Read of ID, STATUS, a configuration register,      |W_READ|
-or an unused address
-Counter read, scheduler domain active              at most |W_COUNTER|
-Counter read, scheduler domain not active          0, data 0
+or an unused address below 0x100 or from 0x200
+Counter read, or read of an unused address from    at most |W_COUNTER|
+0x100 to 0x1FC, scheduler domain active
+Counter read, or read of an unused address from    0, data 0
+0x100 to 0x1FC, scheduler domain not active
 =================================================  ==========================
 
 ``ahb_hrdata`` is valid in the last cycle of the data phase of a read, and is
@@ -474,18 +481,15 @@ times 8 plus 8. Weight 15, the reset value, allows the full 128.
 The masks and weights are kept in the fabric domain and copied as one
 snapshot into the scheduler domain, which never uses part of a snapshot
 outside the reset hazard of section 8.2. A copy starts after each write to a
-GROUP_MASK or GROUP_WEIGHT register, after ``fabric_rst_n`` ends, and when the
-fabric side sees STATUS.ACTIVE fall after a scheduler reset. A copy does not
+GROUP_MASK or GROUP_WEIGHT register, after ``fabric_rst_n`` ends, and,
+whenever no copy is under way, while STATUS.ACTIVE is 0. A copy does not
 wait for the scheduler domain to be active. The scheduler side answers it
 from the seventh cycle after its reset ends, so a copy started during a
 scheduler reset lands during the initialization. Writes that come while a
 copy is under way are carried by the next copy, which starts when the current
-one has been answered, so several writes can share one copy.
-
-A scheduler reset that begins while ACTIVE is already 0, for example during
-the initialization, starts no copy. Unless a copy is under way at that time,
-the scheduler then uses the reset values until the next mask or weight
-write.
+one has been answered, so several writes can share one copy. Copies therefore
+repeat through a scheduler reset and the whole initialization, and the written
+masks and weights are in effect after any sequence of scheduler resets.
 
 STATUS.COPY is 1 from the write data phase until the copy that carries the
 write has landed. When STATUS.COPY reads 0, every earlier write is in effect in
@@ -495,12 +499,16 @@ the data phase of its write, and its landing retries every group with waiting
 handles. A read of STATUS sampled 3 or more ``fabric_clk`` edges after the
 landing returns COPY = 0, unless a further copy is wanted.
 
+After a scheduler reset STATUS.COPY reads 1 from the fall of ACTIVE until the
+last of the repeated copies has landed. It reads 0 at most |L_ACTIVE_COPY|
+``fabric_clk`` edges after STATUS.ACTIVE first reads 1, unless a write asks for
+a further copy.
+
 The scheduler domain resets its own copy to the reset values (every mask 0,
-every weight 15) with ``sched_rst_n``. Events accepted after a scheduler reset
-but before the following copy lands are therefore scheduled with every core
-eligible at the full depth limit. A testbench that needs its own configuration
-from the first event waits for STATUS.ACTIVE = 1 and STATUS.COPY = 0 before it
-adds events.
+every weight 15) with ``sched_rst_n``, and the copies that repeat through the
+initialization land before the add ports are ready. A testbench that needs
+its own configuration from the first event waits for STATUS.ACTIVE = 1 and
+STATUS.COPY = 0 before it adds events.
 
 
 7. Counters
@@ -511,7 +519,8 @@ Every counter is 32 bits wide, wraps at 2^32, and is cleared by
 Each counter rises by exactly one for each case in the following table. Cases
 in one cycle on several ports or slices are all counted. A counter shows its
 case 2 ``sched_clk`` cycles after the edge of the case (the transfer edge,
-or the start edge of a slice operation), and RELEASE_COUNT,
+the edge at which a reserved event leaves its skid buffer, or the start edge
+of a slice operation), and RELEASE_COUNT,
 RELEASE_DISCARD_COUNT and WAIT_COUNT show it after 3 cycles. A handle joins a
 waiting list 6 edges after the start of its operation.
 
@@ -520,7 +529,7 @@ Counter                    Counts each
 =========================  ===================================================================
 ADD_PKT_COUNT              Transfer on the packet input add port, of any type
 ADD_NOC_COUNT              Transfer on the interconnect add port, of any type
-ADD_DROP_COUNT             Transfer of type 2 or 3 on either add port
+ADD_DROP_COUNT             Reserved event (type 2 or 3) leaving the skid buffer of either add port
 RELEASE_COUNT              Release transfer that released a taken event, atomic or parallel
 RELEASE_DISCARD_COUNT      Release transfer that found no taken event (rule C3)
 WAIT_COUNT                 Handle that joins a waiting list. A handle that stays at the head
@@ -552,7 +561,8 @@ The three resets act independently. No ready or valid output is asserted by
 logic in reset, and inputs are ignored by the logic that is in reset. The
 following table gives what each output shows while each reset is asserted.
 Where two or more resets are asserted together, each output shows the state
-of the reset that affects it.
+of the reset that affects it. The ``test_rst_n`` column holds after the
+power-up reset of section 8.2.
 
 =====================  ===========================  ======================  =================
 Output                 ``sched_rst_n`` low          ``fabric_rst_n`` low    ``test_rst_n`` low
@@ -606,6 +616,11 @@ Reset              Minimum length                  Effect
                                                    released while ``test_shift`` is 0.
 =================  ==============================  ===================================================
 
+At power-up, ``test_rst_n`` must be asserted for at least 40 ns before
+``sched_rst_n`` and ``fabric_rst_n`` end, with or without ``test_clk``,
+because the clock muxes can power up selecting the shift clocks. After that
+the resets may be asserted and released in any order.
+
 A scheduler reset ends the transfers on its ports at once. A transfer takes
 place only at an edge with valid and ready high, so an add, dispatch or
 release that had not been transferred before the assertion did not take
@@ -626,11 +641,11 @@ edges of the clock of their domain.
 8.3 Test reset in shift mode
 ----------------------------
 
-In the functional mode ``test_rst_n`` may stay asserted, and it changes no
-port. An assertion while shifting stops the shift at once. Provided that
-``sched_clk`` and ``fabric_clk`` are stopped low, no extra rising edge is
-made, but the groups can then differ by one shift, so the pattern must be
-shifted again.
+After the power-up reset of section 8.2, ``test_rst_n`` may stay asserted in
+the functional mode, and it changes no port. An assertion while shifting
+stops the shift at once. Provided that ``sched_clk`` and ``fabric_clk`` are
+stopped low, no extra rising edge is made, but the groups can then differ by
+one shift, so the pattern must be shifted again.
 
 
 9. Test modes
@@ -739,6 +754,10 @@ Name                    Value                   Clock        Bound  Definition
                                                                     which an address phase reads STATUS.ACTIVE = 0
 ``L_FABRIC_EXIT``       |L_FABRIC_EXIT|         fabric_clk          Edges after the rise of ``fabric_rst_n`` at which
                                                                     the first performed address phase is sampled
+``L_ACTIVE_COPY``       |L_ACTIVE_COPY|         fabric_clk          Most edges from the first address phase after a
+                                                                    scheduler reset that reads STATUS.ACTIVE = 1 to one
+                                                                    that reads STATUS.COPY = 0, with no write in between
+                                                                    and both clocks at their nominal rates
 ``W_READ``              |W_READ|                fabric_clk          Wait states of a register read (section 6.1)
 ``W_COUNTER``           |W_COUNTER|             fabric_clk          Most wait states of a counter read while the
                                                                     scheduler domain is active. A simulation at the

@@ -301,8 +301,8 @@ The four operations do the following.
   handle stays at the head of its list.
 
 An add or release whose group already has waiting handles joins the end of
-that list without a pick, so the handles of one group leave the slice in
-arrival order. A parallel event joins a waiting list directly.
+that list, whatever its pick finds, so the handles of one group leave the
+slice in arrival order. A parallel event joins a waiting list directly.
 
 5.2 SRAM slot table
 -------------------
@@ -430,8 +430,10 @@ Each slice has its own picker, which reads the depths of all 16 queues. A core c
 is eligible for group g when the group's mask is 0 or has bit c set, and its
 depth is below the group's limit, the weight times 8 plus 8. The picker takes
 the eligible core with the least depth. Ties go to the first eligible core at
-or after a start core, which is (slice index times 4 plus rotation) mod 16,
-and the rotation advances by one after every pick of the slice. Slice 4
+or after a start core, which is (slice index times 4 plus rotation) mod 16.
+The rotation advances by one with every add of a parallel event or of an
+atomic event of a free flow, every release that pops a pending event and
+every retry, whatever the outcome of the pick. Slice 4
 therefore starts its rotation at core 0, as slice 0 does. With
 ``ignore_limit`` set by the starvation guard the limit is replaced by 128.
 
@@ -543,10 +545,11 @@ every slice and returns the toggle as its acknowledge. The copy lands at the
 third ``sched_clk`` edge after the toggle. The fabric side starts a new copy
 only when the acknowledge equals its request, and it does not wait for the
 scheduler domain to be active. A copy is wanted after a mask or weight write,
-after the fabric reset, and when the synchronized active status falls, which
-is how a scheduler reset is seen on the fabric side. The fall is taken two
-cycles late, so that the synchronized acknowledge already shows its reset
-value and the copy is sure to be answered.
+after the fabric reset, and, whenever no copy is under way, while the
+synchronized active status is 0, which is how a scheduler reset is seen on the
+fabric side. The status is taken two cycles late, so that the synchronized
+acknowledge already shows its reset value and the copy is sure to be
+answered.
 
 A counter read sends the counter address and a request toggle the same way,
 and the scheduler side returns a held 32-bit value with its acknowledge. The
@@ -615,6 +618,14 @@ edge that ends the data phase of the write. It lands at the third
 ``sched_clk`` edge after the toggle, which is 25.6 to 33.4 ns after the end of
 the data phase at the nominal clock rates.
 
+Copies repeat while the fabric side sees the domain inactive, and the last
+one is wanted at edge a+1, counting edge a as the first read of STATUS that
+returns ACTIVE = 1. At worst a copy has just started at that edge. Its toggle
+leaves at a+2, it lands within 3 ``sched_clk`` cycles (23.4 ns), and its
+acknowledge passes two fabric flops by edge a+6. The last copy then starts at
+a+7, toggles at a+8 and is acknowledged by edge a+12, so a read sampled at
+edge a+13 returns COPY = 0.
+
 A counter read toggles its request at the end of the address phase. The
 scheduler side answers at its third edge after the toggle, and the answer
 passes two fabric flops before ``ahb_hreadyout`` rises. That gives 4 or 5 wait
@@ -638,6 +649,7 @@ Parameter                Planned       RTL                     Other parity
 ``L_CFG_COPY``           about 8       |L_CFG_COPY|            none
 ``L_ACTIVE_FALL``        3             |L_ACTIVE_FALL|         none
 ``L_FABRIC_EXIT``        3             |L_FABRIC_EXIT|         none
+``L_ACTIVE_COPY``        none          |L_ACTIVE_COPY|         10 to 12 in simulation
 ``W_READ``               1             |W_READ|                none
 ``W_COUNTER``            about 8       |W_COUNTER|             4 or 5 in simulation
 ``L_SHIFT_START``        about 4       |L_SHIFT_START|         none
@@ -665,6 +677,7 @@ Each value is derived as follows.
 - ``L_FABRIC_EXIT`` is 3: the synchronizer releases the fabric domain at the
   second ``fabric_clk`` edge after the rise of ``fabric_rst_n``, and the
   address phase sampled at the third edge is the first performed.
+- ``L_ACTIVE_COPY`` is 13, derived above.
 - ``W_READ`` is 0: the read data is selected in the address phase and
   registered at its end.
 - ``W_COUNTER`` is 6, derived above.
@@ -676,7 +689,8 @@ Each value is derived as follows.
 
 An edge that meets the setup time of a synchronizer only by chance can add one
 cycle to ``L_ACTIVE_FALL``, ``L_FABRIC_EXIT``, ``L_CFG_COPY`` and
-``L_SHIFT_START``. This does not happen in simulation, where a reset or pin
+``L_SHIFT_START``, and one to each of the two copies of ``L_ACTIVE_COPY``.
+This does not happen in simulation, where a reset or pin
 never changes on an edge of the clock that samples it.
 
 9.2 Throughput
@@ -789,12 +803,10 @@ slices initialize for 512 cycles (section 5.7), and the add ports are ready
 from edge ``L_INIT``. The scheduler side answers the handshakes of the fabric
 side from the seventh cycle after its release. The fabric side sees the
 scheduler domain inactive within ``L_ACTIVE_FALL`` cycles of the assertion
-and until the initialization is done. It starts a configuration copy when it
-sees the fall, and that copy lands during the initialization. A scheduler
-reset that begins while the status is already inactive, for example during
-the initialization, makes no fall and starts no copy. Unless a copy request is
-open at that time, the scheduler copy then holds the reset values until the
-next mask or weight write.
+and until the initialization is done. It repeats the configuration copy for
+as long as it sees the domain inactive, so copies land through the whole
+initialization and the written configuration is in effect after any sequence
+of scheduler resets.
 
 A scheduler reset that is asserted within about one ``fabric_clk`` cycle of
 the end of a counter read can return a mixture of the counter's bits and 0,
@@ -826,8 +838,11 @@ weight is at least its previous value.
 
 ``test_rst_n`` clears the divider, the synchronizer of ``test_mode`` and
 ``test_shift`` and ``shift_sel``, so all four shift clocks are low and the
-muxes select the functional clocks. It changes no port in the functional mode
-and may stay asserted there. It is not synchronized, so it must be released
+muxes select the functional clocks. At power-up it must be asserted for at
+least 40 ns before ``sched_rst_n`` and ``fabric_rst_n`` end, with or without
+``test_clk``, because the clock muxes can power up selecting the shift clocks.
+After that it changes no port in the functional mode and may stay asserted
+there. It is not synchronized, so it must be released
 while ``test_shift`` is 0. An assertion while shifting stops the shift
 without an extra rising edge, as long as the functional clocks are stopped
 low, and the pattern must then be shifted again.
@@ -856,7 +871,8 @@ Reset              Minimum length                        Reason
 ``test_rst_n``     4 ``test_clk`` cycles (40 ns)         Clears its own domain, with the same margin.
 =================  ====================================  ==================================================
 
-The resets may be asserted and released in any order and together. With
+Apart from the power-up rule of section 11.3, the resets may be asserted and
+released in any order and together. With
 ``test_mode`` at 1 the reset synchronizers are bypassed, so each reset acts
 and ends directly at its pin, and ``L_INIT`` is 2 cycles shorter. The reset
 edges must then not coincide with rising edges of the clock of their domain.
