@@ -5,8 +5,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size, 105,000 cells, held at twice that as a ceiling
-cells = 210000
+# Planned size
+cells = 105000
 
 # Functional drop is 2% at 1.25 times the peak workload, which is the
 # workload that sign-off runs, so its own figure may be at most 1.6%.
