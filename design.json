@@ -76,6 +76,7 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=full",
       "+test=retry",
+      "+test=sustained",
       "+test=shift"
     ]
   },

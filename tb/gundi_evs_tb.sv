@@ -1141,8 +1141,12 @@ module gundi_evs_tb;
             port_taken[PORT_NOC]   += add_noc_valid & add_noc_ready;
         end
 
-    task automatic measure_slices(input int window, output real worst);
+    // The interconnect port may pause for rule C4 where the test allows it
+    task automatic measure_slices(input int window, output real worst, output real overall,
+                                  input bit noc_may_pause = 0);
         longint idle_cycles;
+        longint cycles_sum;
+        longint ops_sum;
         longint events_start;
         longint ops_start[MAX_SLICES];
         longint at_start[MAX_SLICES];
@@ -1169,9 +1173,12 @@ module gundi_evs_tb;
         $display("add ports: valid in %0.1f%% and %0.1f%% of cycles, %0.3f and %0.3f transfers a cycle",
                  100.0 * port_offered[PORT_PKT] / window, 100.0 * port_offered[PORT_NOC] / window,
                  real'(port_taken[PORT_PKT]) / window, real'(port_taken[PORT_NOC]) / window);
-        if (port_offered[PORT_PKT] != window || port_offered[PORT_NOC] != window)
+        if (port_offered[PORT_PKT] != window || (!noc_may_pause && port_offered[PORT_NOC] != window))
             fail("an add port was idle in the window, so the slices were not under sustained load");
-        worst = 0.0;
+        worst      = 0.0;
+        overall    = 0.0;
+        cycles_sum = 0;
+        ops_sum    = 0;
         for (int s = 0; s < num_slices; s++) begin
             if (ops_end[s] <= ops_start[s]) begin
                 fail($sformatf("slice %0d issued no operation in the window", s));
@@ -1183,7 +1190,11 @@ module gundi_evs_tb;
                      s, ops_end[s] - ops_start[s], at_end[s] - at_start[s], ratio);
             if (ratio > worst)
                 worst = ratio;
+            cycles_sum += at_end[s] - at_start[s];
+            ops_sum    += ops_end[s] - ops_start[s];
         end
+        if (ops_sum > 0)
+            overall = real'(cycles_sum) / real'(ops_sum);
     endtask
 
     // ------------------------------------------------------------------------
@@ -1199,6 +1210,7 @@ module gundi_evs_tb;
         int  flows;
         int  window;
         real worst;
+        real overall;
         logic [31:0] waits;
         for (int g = 8; g < 12; g++)
             set_mask(g, 16'h00ff);
@@ -1236,7 +1248,7 @@ module gundi_evs_tb;
         make_even_flow_pool(flows);
         traffic_on = 1;
         sched_step(warm);
-        measure_slices(window, worst);
+        measure_slices(window, worst, overall);
         if (weight_zero_group) begin
             $display("slice cycles per operation with group 1 on two cores at weight 0: %0.2f", worst);
             if ($rtoi(worst * 100.0 + 0.5) > 200)
@@ -2276,6 +2288,235 @@ module gundi_evs_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Test: starvation guard under a flood of a heavy group
+    // ------------------------------------------------------------------------
+    localparam int HEAVY_GROUP  = 4;
+    localparam int LIGHT_GROUP  = 5;
+    localparam int MARKER_GROUP = 6;
+    localparam int LIGHT_EACH   = 4;
+    localparam int STARVE_PAIR  = 3;
+
+    // Four guard passes of 16 falls, then at most 128 + 2 handles ahead in
+    // each of the two queues, which the cores drain in turn, and 64 of margin
+    localparam int STARVE_FALLS_BOUND = LIGHT_EACH * GUARD_FALLS + 2 * (QUEUE_DEPTH + 2) + 64;
+
+    bit          starve_watch = 0;
+    longint      starve_falls = 0;
+    int          light_slice[int unsigned];
+    longint      light_falls[int unsigned];
+    int unsigned marker_id[2];
+    int          marker_ahead[2];
+    bit          marker_seen[2];
+
+    // Depth falls, counted as offers on the two cores of the pair
+    initial begin : starve_monitor
+        bit          last_valid[2];
+        bit          valid;
+        int          c;
+        int unsigned id;
+        last_valid = '{0, 0};
+        forever begin
+            sched_step();
+            for (int i = 0; i < 2; i++) begin
+                c     = 2 * STARVE_PAIR + i;
+                valid = disp_valid[c];
+                if (starve_watch && valid && !last_valid[i]) begin
+                    id = word_id(disp_data[96*c +: 64]);
+                    starve_falls++;
+                    if (light_slice.exists(id))
+                        light_falls[id] = starve_falls;
+                    if (marker_id[i] == id)
+                        marker_seen[i] = 1;
+                    else if (marker_id[i] != 0 && !marker_seen[i])
+                        marker_ahead[i]++;
+                end
+                last_valid[i] = valid;
+            end
+        end
+    end
+
+    task automatic test_starve();
+        logic [15:0] pair_mask;
+        bit          flood;
+        int          sent;
+        int          n;
+        int          heavy_open[MAX_SLICES];
+        longint      light_start;
+        longint      slice_last[MAX_SLICES];
+        longint      worst;
+        bit          missing;
+
+        // heavy and light group on one pair of cores, a marker group on each
+        pair_mask = 16'h3 << (2 * STARVE_PAIR);
+        set_mask(HEAVY_GROUP, pair_mask);
+        set_weight(HEAVY_GROUP, 4'd15);
+        set_mask(LIGHT_GROUP, pair_mask);
+        set_weight(LIGHT_GROUP, 4'd0);
+        for (int i = 0; i < 2; i++)
+            set_mask(MARKER_GROUP + i, 16'h1 << (2 * STARVE_PAIR + i));
+        wait_active_settled();
+        cores_set(CORE_EAGER, 100, 0, 2, 0);
+        marker_id    = '{0, 0};
+        marker_ahead = '{0, 0};
+        marker_seen  = '{0, 0};
+
+        flood = 1;
+        sent  = 0;
+        fork
+            // heavy flood on the packet input port
+            while (flood) begin
+                while (add_queue[PORT_PKT].size() < 4) begin
+                    send(PORT_PKT, tag_in_slice(sent % num_slices, sent % SLICE_EVENTS),
+                         HEAVY_GROUP, TYPE_PARALLEL);
+                    sent++;
+                end
+                sched_step();
+            end
+
+            begin
+                sched_step(4000);
+
+                // One marker of weight 15 on each core of the pair. The
+                // offers ahead of it give the depth of its queue.
+                starve_watch = 1;
+                for (int i = 0; i < 2; i++) begin
+                    marker_id[i] = next_id;
+                    send(PORT_NOC, tag_in_slice(i, 100), MARKER_GROUP + i, TYPE_PARALLEL);
+                end
+                sched_step(400);
+
+                // heavy handles wait in every slice, beyond what both queues hold
+                foreach (heavy_open[s])
+                    heavy_open[s] = 0;
+                foreach (model.pending[id])
+                    if (model.pending[id].group == HEAVY_GROUP)
+                        heavy_open[tag_slice(model.pending[id].tag)]++;
+                for (int s = 0; s < num_slices; s++) begin
+                    $display("slice %0d: %0d heavy events in the block", s, heavy_open[s]);
+                    if (heavy_open[s] <= 2 * (QUEUE_DEPTH + 1))
+                        fail($sformatf("slice %0d holds %0d heavy events, so none need wait", s, heavy_open[s]));
+                end
+
+                // light handles through the interconnect port
+                light_start = starve_falls;
+                for (int i = 0; i < LIGHT_EACH; i++)
+                    for (int s = 0; s < num_slices; s++) begin
+                        light_slice[next_id] = s;
+                        send(PORT_NOC, tag_in_slice(s, 200 + 16 * i), LIGHT_GROUP, TYPE_PARALLEL);
+                    end
+                n = 0;
+                while ((light_falls.num() < light_slice.num() || !marker_seen[0] || !marker_seen[1])
+                       && starve_falls - light_start < 3 * STARVE_FALLS_BOUND && n < 60000) begin
+                    sched_step();
+                    n++;
+                end
+                flood = 0;
+            end
+        join
+        starve_watch = 0;
+
+        // last light handle of each slice
+        foreach (slice_last[s])
+            slice_last[s] = 0;
+        missing = 0;
+        foreach (light_slice[id])
+            if (!light_falls.exists(id))
+                missing = 1;
+            else if (light_falls[id] - light_start > slice_last[light_slice[id]])
+                slice_last[light_slice[id]] = light_falls[id] - light_start;
+        worst = 0;
+        for (int s = 0; s < num_slices; s++) begin
+            $display("slice %0d: last light handle offered after %0d depth falls", s, slice_last[s]);
+            if (slice_last[s] > worst)
+                worst = slice_last[s];
+        end
+        for (int i = 0; i < 2; i++)
+            $display("core %0d: %0d events offered ahead of the marker", 2 * STARVE_PAIR + i, marker_ahead[i]);
+        $display("FIGURE starve_falls %0d", worst);
+
+        // heavy group drains on every core
+        set_mask(HEAVY_GROUP, 16'h0);
+        wait_active_settled();
+        drain(30000);
+        check_counters();
+
+        // A full queue shows at least 128 offers ahead of the marker: 127 or
+        // 128 handles, and the one on its way to the core.
+        for (int i = 0; i < 2; i++)
+            if (!marker_seen[i] || marker_ahead[i] < QUEUE_DEPTH)
+                fail($sformatf("core %0d: %0d events ahead of the marker, so its queue was not full",
+                               2 * STARVE_PAIR + i, marker_ahead[i]));
+        if (missing)
+            fail($sformatf("a light handle was not offered within %0d depth falls", 3 * STARVE_FALLS_BOUND));
+        if (worst > STARVE_FALLS_BOUND)
+            fail($sformatf("last light handle of a slice offered after %0d depth falls, bound %0d",
+                           worst, STARVE_FALLS_BOUND));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Test: sustained load on both add ports
+    // ------------------------------------------------------------------------
+    bit noc_open[int unsigned];
+
+    // Interconnect events not yet offered to a core
+    initial begin : noc_open_monitor
+        bit last_valid[NUM_CORES];
+        foreach (last_valid[c])
+            last_valid[c] = 0;
+        forever begin
+            sched_step();
+            for (int c = 0; c < NUM_CORES; c++) begin
+                if (disp_valid[c] && !last_valid[c])
+                    noc_open.delete(word_id(disp_data[96*c +: 64]));
+                last_valid[c] = disp_valid[c];
+            end
+        end
+    end
+
+    task automatic test_sustained();
+        bit  load;
+        int  weight0_group;
+        real worst;
+        real overall;
+
+        weight0_group = 0;
+        void'($value$plusargs("weight0_group=%d", weight0_group));
+        if (weight0_group != 0) begin
+            set_mask(0, 16'h0003);
+            set_weight(0, 4'd0);
+            wait_active_settled();
+        end
+        cores_set(CORE_EAGER, 100, 0, 0, 0);
+
+        load = 1;
+        fork
+            // Both ports offer in every cycle. The interconnect port keeps
+            // at most 32 events undispatched (rule C4).
+            while (load) begin
+                while (add_queue[PORT_PKT].size() < 4)
+                    send(PORT_PKT, $urandom(), rand_range(0, 15), chance(70) ? TYPE_ATOMIC : TYPE_PARALLEL);
+                while (add_queue[PORT_NOC].size() < 4 && noc_open.num() < RESERVED_ENTRIES) begin
+                    noc_open[next_id] = 1;
+                    send(PORT_NOC, $urandom(), rand_range(0, 15), chance(70) ? TYPE_ATOMIC : TYPE_PARALLEL);
+                end
+                sched_step();
+            end
+
+            begin
+                sched_step(4000);
+                measure_slices(16000, worst, overall, 1);
+                load = 0;
+            end
+        join
+        $display("FIGURE sustained_slice_cycles_per_op %0.2f", worst);
+        $display("FIGURE sustained_all_slices_cycles_per_op %0.2f", overall);
+        drain(40000);
+        check_counters();
+        if ($rtoi(worst * 100.0 + 0.5) > 200)
+            fail($sformatf("slice cycles per operation %0.3f over 2.00 under sustained load", worst));
+    endtask
+
+    // ------------------------------------------------------------------------
     // Test: shift entry and exit
     // ------------------------------------------------------------------------
     // Enters and leaves the shift mode in the order of the interface, with
@@ -2468,7 +2709,11 @@ module gundi_evs_tb;
             "reset_min": test_reset_min();
             "full":      test_full();
             "shift":     test_shift_modes();
-            "retry":     test_retry();
+            "retry":     begin
+                             test_retry();
+                             test_starve();
+                         end
+            "sustained": test_sustained();
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
 
