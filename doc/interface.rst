@@ -326,12 +326,36 @@ queues near its own limit.
 4.3 Throughput
 --------------
 
-Under sustained load every slice starts one operation (add, release, dispatch
-or retry) every 2 ``sched_clk`` cycles, so its SLICE_OP_COUNT rises by one for
-every two cycles of the measurement window. This holds as well when one group
-is limited to two cores at weight 0 and its handles wait. An atomic event
-costs its slice three operations (add, dispatch and release), and a parallel
-event two.
+The target under sustained load is one operation (add, release, dispatch or
+retry) started by every slice every 2 ``sched_clk`` cycles, so that its
+SLICE_OP_COUNT rises by one for every two cycles of a measurement window. An
+atomic event costs its slice three operations (add, dispatch and release),
+and a parallel event two.
+
+The block misses this target. The following table gives the cycles per
+operation of the slowest slice, and of all slices together where it was
+read, with five slices under the loads of the testbench. Each figure is taken
+from SLICE_OP_COUNT over a window that follows a warm-up.
+
+=============  =============  ==========  ===================================================
+Run            Slowest slice  All slices  Load
+=============  =============  ==========  ===================================================
+workload       2.32           -           Both add ports loaded, cores ready in 90% of cycles
+                                          with 0 to 3 cycles of work, tags from an even pool
+                                          of 384 flows, 32,000-cycle window
+weight0        2.34           -           As workload, with one group on two cores at
+                                          weight 0
+sustained      2.39 to 2.56   2.33 to     Both add ports offer an event in every cycle,
+                              2.39        uniform random tags and groups, 70% atomic, the
+                                          interconnect port paused only by rule C4, masks 0
+                                          and weights 15, every core ready when offered and
+                                          releasing in the next cycle, 16,000-cycle window
+                                          after 4,000, seeds 1 to 4
+sustained,     2.41 to 2.48   2.33 to     As sustained, with group 0 on two cores at weight 0
+weight0 group                 2.35
+=============  =============  ==========  ===================================================
+
+With two slices the sustained load gives 2.16 to 2.20 for the slowest slice.
 
 
 5. Requests that meet

@@ -717,8 +717,8 @@ and two on the other, and the enqueues of the larger set meet more often in
 the queue grant (section 7.1), so that more of them are denied and retried.
 A dispatch request also waits for its slice behind the other classes, which
 lengthens the loop of a core from release to its next offer beyond the 12 or
-13 cycles above. Under the testbench's sustained workload the slowest slice
-therefore stays below its full rate (the run record Slice throughput).
+13 cycles above. Under the testbench's loads the slowest slice therefore
+stays below its full rate (Gundi-EVS interface, section 4.3).
 
 
 10. Clocking

@@ -423,7 +423,48 @@ the add rate that section 7 names but not the loop, at a cost of up to
 20,000 cells, and nothing was taken into the RTL.
 
 
-7. Open
+7. Sustained load on both ports
+===============================
+
+The workload of section 1 leaves the cores busy for up to 3 cycles and
+ready in 90% of cycles. A harder load is legal at the ports: both add ports
+offer an event in every cycle (uniform random tags and groups, 70% atomic),
+the interconnect port pauses only while 32 of its events are undispatched
+(rule C4), masks are 0 and weights 15, and every core takes each offer and
+releases in the next cycle. Run ``+test=sustained`` measures this load over
+16,000 cycles after 4,000, on the RTL of commit ``ef0fed5``. The sign-off
+testbench run (seed 1) gives::
+
+    FIGURE sustained_slice_cycles_per_op 2.53
+    FIGURE sustained_all_slices_cycles_per_op 2.39
+    fail run/test=sustained: slice cycles per operation 2.532 over 2.00 under sustained load
+
+The following table gives the slowest slice and all slices together, in
+cycles per operation, on seeds 1 to 4. The two-slice figures come from a
+scratch build with ``NUM_SLICES`` = 2, which is not committed.
+
+======  ============  ==================  ============  ==================
+Seed    5 slices      5 slices, weight-0  2 slices      2 slices, weight-0
+                      group                             group
+======  ============  ==================  ============  ==================
+1       2.53 / 2.39   2.48 / 2.33         2.17 / 2.14   2.13 / 2.13
+2       2.39 / 2.33   2.41 / 2.35         2.18 / 2.14   2.17 / 2.14
+3       2.56 / 2.37   2.48 / 2.34         2.16 / 2.14   2.15 / 2.13
+4       2.50 / 2.36   2.47 / 2.33         2.20 / 2.15   2.16 / 2.11
+======  ============  ==================  ============  ==================
+
+The weight-0 group is group 0 on two cores at weight 0
+(``+weight0_group=1``).
+
+With five slices the interconnect port was paused by rule C4 in 29 to 46%
+of the window, and with two slices never. The issue slots were not sorted
+as in section 2.1 for this load, so its causes are not measured. With the
+cores releasing at once, every atomic event costs its slice three
+operations in quick succession, and the in-order ports of section 2.3 are
+expected to stall behind the slice with the most work more often. The run
+stays in the testbench as a listed miss, with its bound of 2.00.
+
+8. Open
 =======
 
 A buffer at the ingress only moves the point at which the busiest slice
