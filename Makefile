@@ -42,8 +42,10 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
+# The design description also lists the bench runs, so only the RTL files
+# that it names enter the stamp, with their names.
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call content_stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk)
 
 $(PNR_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$(FLOW_FILES) $(SDC_FILES))
