@@ -1579,6 +1579,157 @@ module gundi_evs_tb;
         end
         drain();
         check_counters();
+
+        // both add ports to one slice take turns
+        for (int s = 0; s < num_slices; s++)
+            add_turns(s, 24);
+        check_counters();
+    endtask
+
+    // The slice starts the adds of its two FIFOs in turn while both hold
+    // one, and each port keeps at most four events that its slice has not
+    // taken, two in the skid buffer and two in the FIFO. While both ports
+    // offer, their transfer counts therefore differ by at most 4 + 1.
+    localparam int ADD_TURN_GAP = 5;
+
+    task automatic add_turns(input int slice, input int events);
+        longint pkt_base;
+        longint noc_base;
+        longint gap;
+        longint worst;
+        int     n;
+        cores_set(CORE_EAGER, 100, 0, 0, 0);
+        pkt_base = add_accepted[PORT_PKT];
+        noc_base = add_accepted[PORT_NOC];
+        for (int i = 0; i < events; i++) begin
+            send(PORT_PKT, tag_in_slice(slice, 140 + i), i % NUM_GROUPS, TYPE_PARALLEL);
+            send(PORT_NOC, tag_in_slice(slice, 180 + i), i % NUM_GROUPS, TYPE_PARALLEL);
+        end
+        worst = 0;
+        n     = 0;
+        while (add_queue[PORT_PKT].size() > 0 && add_queue[PORT_NOC].size() > 0 && n < 100 * events) begin
+            sched_step();
+            n++;
+            gap = (add_accepted[PORT_PKT] - pkt_base) - (add_accepted[PORT_NOC] - noc_base);
+            if (gap < 0)
+                gap = -gap;
+            if (gap > worst)
+                worst = gap;
+        end
+        $display("slice %0d: add transfers of the two ports at most %0d apart", slice, worst);
+        if (worst > ADD_TURN_GAP)
+            fail($sformatf("slice %0d: add transfers of the two ports %0d apart, at most %0d with adds taken in turn",
+                           slice, worst, ADD_TURN_GAP));
+        drain();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Least-loaded pick (G7)
+    // ------------------------------------------------------------------------
+    // Core that G7 gives: the eligible core with the fewest queued handles,
+    // and among those the first at or after the start core
+    function automatic int least_loaded(input int depth[NUM_CORES], input int group, input int start);
+        logic [15:0] mask;
+        int          limit;
+        int          core;
+        int          best;
+        mask  = model.mask_fabric[group];
+        limit = 8 * int'(model.weight_fabric[group]) + 8;
+        best  = -1;
+        for (int i = 0; i < NUM_CORES; i++) begin
+            core = (start + i) % NUM_CORES;
+            if ((mask != 0 && !mask[core]) || depth[core] >= limit)
+                continue;
+            if (best < 0 || depth[core] < depth[best])
+                best = core;
+        end
+        return best;
+    endfunction
+
+    // Every core holds an event, so no queue drains, and a burst of parallel
+    // events of one slice is picked back to back, each pick seeing the one
+    // before it only as the slice's own enqueue in flight. The cores then
+    // drain their queues, which shows the core of every pick. The start core
+    // of the first pick depends on the slice's earlier picks, so each of the
+    // 16 is tried, and one of them must give every pick of the burst.
+    task automatic pick_order(input int slice, input int group, input int burst);
+        int unsigned ids[$];
+        int          picked[int unsigned];
+        int          depth[NUM_CORES];
+        int          expected;
+        int          matched;
+        int          first_wrong;
+        int          best_start;
+        int          wrong;
+        int          n;
+        cores_set(CORE_EAGER, 100, 0, 2, 0);
+        for (int c = 0; c < NUM_CORES; c++)
+            core_hold_forever[c] = 1;
+        for (int c = 0; c < NUM_CORES; c++) begin
+            send(PORT_PKT, tag_in_slice(slice, 300 + c), group, TYPE_PARALLEL);
+            sched_step(30);
+        end
+        sched_step(30);
+        for (int c = 0; c < NUM_CORES; c++)
+            if (!core_holding[c])
+                fail($sformatf("pick order, slice %0d: core %0d holds no event before the burst", slice, c));
+
+        // burst on the packet input port
+        for (int c = 0; c < NUM_CORES; c++)
+            core_offered[c].delete();
+        for (int i = 0; i < burst; i++) begin
+            ids.push_back(next_id);
+            send(PORT_PKT, tag_in_slice(slice, i), group, TYPE_PARALLEL);
+        end
+        n = 0;
+        while ((add_queue[PORT_PKT].size() > 0 || add_busy[PORT_PKT]) && n < 20 * burst) begin
+            sched_step();
+            n++;
+        end
+        sched_step(60);
+        for (int c = 0; c < NUM_CORES; c++)
+            core_hold_forever[c] = 0;
+        drain();
+        for (int c = 0; c < NUM_CORES; c++)
+            foreach (core_offered[c][i])
+                picked[core_offered[c][i]] = c;
+
+        // replay the burst from each start core
+        matched     = -1;
+        first_wrong = -1;
+        best_start  = 0;
+        for (int start = 0; start < NUM_CORES && matched < 0; start++) begin
+            foreach (depth[c])
+                depth[c] = 0;
+            wrong = -1;
+            foreach (ids[i]) begin
+                expected = least_loaded(depth, group, start + i);
+                if (!picked.exists(ids[i]) || picked[ids[i]] != expected) begin
+                    wrong = i;
+                    break;
+                end
+                depth[expected]++;
+            end
+            if (wrong < 0)
+                matched = start;
+            else if (wrong > first_wrong) begin
+                first_wrong = wrong;
+                best_start  = start;
+            end
+        end
+        if (matched < 0) begin
+            foreach (depth[c])
+                depth[c] = 0;
+            for (int i = 0; i < first_wrong; i++)
+                depth[picked[ids[i]]]++;
+            fail($sformatf("pick order, slice %0d: pick %0d of the burst went to core %0d with %0d queued, G7 gives core %0d with %0d queued",
+                           slice, first_wrong, picked.exists(ids[first_wrong]) ? picked[ids[first_wrong]] : -1,
+                           picked.exists(ids[first_wrong]) ? depth[picked[ids[first_wrong]]] : -1,
+                           least_loaded(depth, group, best_start + first_wrong),
+                           depth[least_loaded(depth, group, best_start + first_wrong)]));
+        end else begin
+            $display("slice %0d: %0d picks in G7 order from start core %0d", slice, burst, matched);
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -1707,6 +1858,14 @@ module gundi_evs_tb;
             end
         end
         drain(40000);
+        check_counters();
+
+        // G7 in every slice, up to ten queued handles a core
+        set_mask(0, 16'h0000);
+        set_weight(0, WEIGHT_RESET);
+        wait_active_settled();
+        for (int s = 0; s < num_slices; s++)
+            pick_order(s, 0, 10 * NUM_CORES);
         check_counters();
     endtask
 
