@@ -83,3 +83,54 @@ The testbench also found that with five slices the tag hash reaches only
 384 of the 512 contexts of slice 0; its tag helper for a given slice can
 then return a tag of another slice. The new runs pick tags by slice with
 a helper of their own. This is listed as open in the README.
+
+5. Draw of the starvation guard change
+======================================
+
+The RTL change of commit ``ef0fed5`` gives a new draw of mutants. Both
+checks were run in a scratch copy of commit ``3cad62a`` whose design
+description leaves out the runs test=weight0 and test=sustained, which
+fail their throughput bounds. Coverage reached 99.80% of lines and 99.70%
+of branches. The draw over all modules caught 23 of 30 against 26, and
+the control draw 19 of 20 (with one proved equivalent).
+
+Commit ``d95e059`` adds two checks. The groups run checks rule G7 in every
+slice: with every core holding an event, a burst of 160 parallel events
+of one slice is picked back to back, the cores then drain, and one of the
+16 start cores must reproduce every pick by least depth and rotating tie.
+The same_flow run checks that a slice takes the adds of its two FIFOs in
+turn, within 5 transfers while both ports offer. The same scratch run
+then gave the following figures. These are not sign-off results.
+
+======================  =============  =============
+Check                   ``3cad62a``    ``d95e059``
+======================  =============  =============
+Mutants, all modules    23 of 30       25 of 30
+Mutants, control logic  19 of 20       20 of 20
+======================  =============  =============
+
+The draw over all modules stays under its bar. Its five survivors were
+traced in the RTL, and none was found to change the ports. The retry_above
+mutant was also applied by hand to a scratch copy of the RTL, and the
+count of the init_count mutant was enumerated:
+
+==========================================================  =================================================
+Survivor                                                    Reason
+==========================================================  =================================================
+``evs_ingress``: entry_1 of port 0 without reset            a data register, read only through the head while
+                                                            its valid bit is set, and written before that bit
+``evs_sram_2p256x16``: sram_off ignored on the read enable  matters only in the shift mode, where the block
+                                                            is idle in the testbench and a read changes no
+                                                            stored word
+``evs_slice``: retry_above bit 11 inverted in slice 3       the register holds through its own output, so the
+                                                            bit toggles each cycle while held and is read an
+                                                            even number of cycles after it loads
+``evs_slice``: commit_wait stuck at 1 in wait_armed         the group of a denied enqueue is already armed
+                                                            in that cycle, so the extra set changes nothing
+``evs_slice``: init_count bit 7 inverted                    the count still visits each of the 512 addresses
+                                                            once and ends on the same edge
+==========================================================  =================================================
+
+The mutant check counts these as survivors, since it proves none of them
+equivalent, so the draw over all modules misses its bar in the scratch
+run as well as in sign-off.
