@@ -383,17 +383,17 @@ threads) gave the following figures. The corner figure is the sum of usage
 over capacity of the congestion report's entries within 1700 to 1800 um in
 x and 1300 to 1410 um in y; the total is the global router's overflow line.
 
-=============================================  ===========  ==============  ============
-Cell density at the corner                     Corner       Total overflow  Placed WNS
-                                               (tracks)     (tracks)        (ns)
-=============================================  ===========  ==============  ============
-Fourth routing run (no limit, edge obstructed) 1,523        20,480          -0.49
-None                                           1,554        25,803          0.00
-40%, 100 x 50 um south and 60 x 50 um north    1,215        27,597          -0.34
-20%, 100 x 50 um south and 60 x 50 um north    1,039        19,497          -0.22
-10%, 160 x 80 um south and 100 x 80 um north   1,064        26,172          -0.42
-20%, 160 x 80 um south and 100 x 80 um north   1,049        23,069          -1.99
-=============================================  ===========  ==============  ============
+===============================================  ===========  ==============  ============
+Cell density at the corner                       Corner       Total overflow  Placed WNS
+                                                 (tracks)     (tracks)        (ns)
+===============================================  ===========  ==============  ============
+Fourth routing run (no limit, edge obstructed)   1,523        20,480          -0.49
+None                                             1,554        25,803          0.00
+40%, 100 x 50 um south and 60 x 50 um north      1,215        27,597          -0.34
+20%, 100 x 50 um south and 60 x 50 um north      1,039        19,497          -0.22
+10%, 160 x 80 um south and 100 x 80 um north     1,064        26,172          -0.42
+20%, 160 x 80 um south and 100 x 80 um north     1,049        23,069          -1.99
+===============================================  ===========  ==============  ============
 
 Each density limit cut the corner's overflow by a fifth to a third. The
 total and the placed WNS change from trial to trial by more than the
@@ -661,3 +661,63 @@ sixth run by two bytes in size, and every slack figure is unchanged. The
 signed-off timing therefore does not include the coupling of the fill to
 the signal wires, which lie at least 0.42 um from it. This was not
 estimated.
+
+14. Seventh routing run
+=======================
+
+14.1 Route stage
+----------------
+
+The RTL change of commit ``ef0fed5`` (run record Starvation guard) was
+taken through the whole layout with the flow of the sixth run, unchanged,
+by ``make final`` on eight threads. Synthesis gave 76,486 cells, 572 more
+than before. Placement gave a WNS of -0.35 ns and 30,068 tracks of
+global-route overflow, more than any placement draw of section 11.1,
+with its tightest spot at 199% near (1872, 1281 um), at the top left of
+slice 3's EVB, where the interconnect add pins, the ingress and slices 2
+and 3 cross from the middle open width into the band under the notch. The
+route stage's global route overflowed 36,689 tracks, 211% at the same
+spot, and its detailed router needed 62 iterations (51.9 min against 11.1
+on the sixth run) before it ended by itself with no violation::
+
+    violations by iteration: 62,815  12,560  6,818  4,449  5,818  2,745  852  538  516  420
+        375  376  370  484  521  411  366  347  41  161  65  31 (to iteration 33)
+        34  27  8  ...  4 to 13 ...  7  7  0 (iteration 62)  0  0  0  0  0
+
+While it ran, a placement trial in a scratch copy put a density limit of
+20% on the band above slice 3, from the queue column to the east edge of
+its EVB. It gave 27,914 tracks, 148% at the notch corner and a placed WNS
+of -0.17 ns. The route stage closed before the trial could be routed, so
+the flow was not changed.
+
+14.2 ECO round
+--------------
+
+The ECO round ran as in section 12.3 on its own extraction.
+
+===================================  ============================
+Point                                Figure
+===================================  ============================
+Route stage, global-route estimate   setup -0.18 ns, hold -0.07 ns
+Before the round                     setup -1.12 ns
+Hold cells taken out                 3,827
+First pass                           1,576 buffers and 1,146 cells
+                                     resized for setup, 2,936
+                                     hold cells
+After the first pass                 setup -0.093 ns, hold +0.029 ns
+Second pass                          18 cells resized, 37 hold cells
+After the second pass                setup +0.028 ns, hold +0.029 ns,
+                                     so the round stops
+After the round                      setup +0.03 ns, hold +0.03 ns;
+                                     0 router violations, no shorted
+                                     net, wiring check 0 faults
+Hold cells at the end                2,973, 26,120 um2, 1.342%
+Whole round                          about 17 min
+===================================  ============================
+
+The fill stage then ran as in section 13.2. The log of this route stage
+was overwritten by a later make call in the same build folder, which
+started the layout again after a change of the design description; the
+stages 1 to 5 were then built again on eight threads and gave the same
+placement picture and overflow, and the route, ECO and fill stages were
+kept. The Makefile now stamps synthesis by the RTL files alone.

@@ -72,15 +72,15 @@ routed layout has not been signed off with them.
 The project's own checks ran on the same layout, with the typical
 parasitics and the instance powers of this run.
 
-======================  =============================================  ======
-Check                   Figure                                         Result
-======================  =============================================  ======
-Hold buffers            5,338 cells, 72,685 um2, 3.70% of 1,962,711    miss
-Utilization over the L  67.0% routed, 64.3% placed, 61.9% at the start  report
-Shift drop              VDD 6.03 mV (0.50%), VSS 5.13 mV (0.43%)        pass
-Drop at 1.25 times      VDD 21.96 mV (1.83%), VSS 18.23 mV (1.52%)      pass
+======================  ===============================================  ======
+Check                   Figure                                           Result
+======================  ===============================================  ======
+Hold buffers            5,338 cells, 72,685 um2, 3.70% of 1,962,711      miss
+Utilization over the L  67.0% routed, 64.3% placed, 61.9% at the start   report
+Shift drop              VDD 6.03 mV (0.50%), VSS 5.13 mV (0.43%)         pass
+Drop at 1.25 times      VDD 21.96 mV (1.83%), VSS 18.23 mV (1.52%)       pass
 the workload
-======================  =============================================  ======
+======================  ===============================================  ======
 
 The design is one flat level, so sign-off's timing is already flat.
 
@@ -146,15 +146,15 @@ on this layout, because the route is not clean.
 The project's own checks on the same layout, with the typical parasitics
 and the instance powers of this run:
 
-======================  =============================================  ======
-Check                   Figure                                         Result
-======================  =============================================  ======
-Hold buffers            1,729 cells, 21,969 um2, 1.15% of 1,907,506    pass
-Utilization over the L  66.2% routed, 64.4% placed, 62.0% at the start  report
-Shift drop              VDD 6.40 mV (0.53%), VSS 6.07 mV (0.51%)        pass
-Drop at 1.25 times      VDD 18.75 mV (1.56%), VSS 18.69 mV (1.56%)      pass
+======================  ===============================================  ======
+Check                   Figure                                           Result
+======================  ===============================================  ======
+Hold buffers            1,729 cells, 21,969 um2, 1.15% of 1,907,506      pass
+Utilization over the L  66.2% routed, 64.4% placed, 62.0% at the start   report
+Shift drop              VDD 6.40 mV (0.53%), VSS 6.07 mV (0.51%)         pass
+Drop at 1.25 times      VDD 18.75 mV (1.56%), VSS 18.69 mV (1.56%)       pass
 the workload
-======================  =============================================  ======
+======================  ===============================================  ======
 
 The make rules of the two drop checks had never run an analysis before
 commit ``8d303cf`` (a pattern rule serves no phony target, and make printed
@@ -248,15 +248,15 @@ ir             14.5 mV (1.21%)                         14.5 mV (1.21%)
 The project's own checks on the final stage, with the typical parasitics
 and the instance powers of this run:
 
-======================  =============================================  ======
-Check                   Figure                                         Result
-======================  =============================================  ======
-Hold buffers            3,561 cells, 36,333 um2, 1.89% of 1,926,069    pass
-Utilization over the L  66.5% final, 64.3% placed, 62.0% at the start   report
-Shift drop              VDD 6.42 mV (0.54%), VSS 6.13 mV (0.51%)        pass
-Drop at 1.25 times      VDD 18.28 mV (1.52%), VSS 18.54 mV (1.55%)      pass
+======================  ===============================================  ======
+Check                   Figure                                           Result
+======================  ===============================================  ======
+Hold buffers            3,561 cells, 36,333 um2, 1.89% of 1,926,069      pass
+Utilization over the L  66.5% final, 64.3% placed, 62.0% at the start    report
+Shift drop              VDD 6.42 mV (0.54%), VSS 6.13 mV (0.51%)         pass
+Drop at 1.25 times      VDD 18.28 mV (1.52%), VSS 18.54 mV (1.55%)       pass
 the workload
-======================  =============================================  ======
+======================  ===============================================  ======
 
 The shift hold miss is on a path between scan groups that the ECO round
 met by its own timing (+0.03 ns worst hold on the layout constraints with
@@ -308,25 +308,25 @@ The project's own checks ran on the same final stage (``make own-checks``
 with this run's typical parasitics and instance powers), and the
 placement-stage checks that CI runs ran on the same build.
 
-======================  =============================================  ======
-Check                   Figure                                         Result
-======================  =============================================  ======
-Hold buffers            2,248 cells, 21,629 um2, 1.146% of 1,887,967   pass
-Utilization over the L  65.9% final, 64.2% placed, 62.0% at the start   report
-Shift drop              79.8 mW, VDD 7.47 mV (0.622%), VSS 7.48 mV      pass
+======================  ===============================================  ======
+Check                   Figure                                           Result
+======================  ===============================================  ======
+Hold buffers            2,248 cells, 21,629 um2, 1.146% of 1,887,967     pass
+Utilization over the L  65.9% final, 64.2% placed, 62.0% at the start    report
+Shift drop              79.8 mW, VDD 7.47 mV (0.622%), VSS 7.48 mV       pass
                         (0.624%)
-Drop at 1.25 times      266 mW, VDD 22.45 mV (1.870%), VSS 23.23 mV     pass
+Drop at 1.25 times      266 mW, VDD 22.45 mV (1.870%), VSS 23.23 mV      pass
 the workload            (1.936%)
-Floorplan               pins by side, regions, layers                   pass
-Scan chains             16 chains of 1,058 to 1,059 flops, groups       pass
+Floorplan               pins by side, regions, layers                    pass
+Scan chains             16 chains of 1,058 to 1,059 flops, groups        pass
                         24.99 to 25.01%
-Scan shift simulation   16 chains, 16,936 flops, 5 windows, 4 capture   pass
+Scan shift simulation   16 chains, 16,936 flops, 5 windows, 4 capture    pass
                         stops
-Early sign-off          lock, exceptions, constrained, sdc on the       pass
+Early sign-off          lock, exceptions, constrained, sdc on the        pass
                         placed DEF
-Hand-off views          every view written; abstract and the three      pass
+Hand-off views          every view written; abstract and the three       pass
                         modes' flat constraints checked
-======================  =============================================  ======
+======================  ===============================================  ======
 
 The drop at 1.25 times the workload is 1.55 times the sign-off's static
 drop at the workload (14.53 mV), where a linear model gives 1.25 times.
@@ -408,26 +408,26 @@ local ``make ci`` on eight threads from a clean checkout of commit
 signed-off ones (same DEF files). That run passed in 1 h 40 min, its first
 hour beside this sign-off.
 
-======================  =============================================  ======
-Check                   Figure                                         Result
-======================  =============================================  ======
-Hold buffers            2,589 cells, 22,682 um2, 1.185% of 1,913,601   pass
-Utilization over the L  66.3% final, 64.1% placed, 62.0% at the start   report
-Shift drop              78.1 mW, VDD 5.13 mV (0.427%), VSS 5.11 mV      pass
+======================  ===============================================  ======
+Check                   Figure                                           Result
+======================  ===============================================  ======
+Hold buffers            2,589 cells, 22,682 um2, 1.185% of 1,913,601     pass
+Utilization over the L  66.3% final, 64.1% placed, 62.0% at the start    report
+Shift drop              78.1 mW, VDD 5.13 mV (0.427%), VSS 5.11 mV       pass
                         (0.425%)
-Drop at 1.25 times      264 mW, VDD 15.19 mV (1.266%), VSS 12.99 mV     pass
+Drop at 1.25 times      264 mW, VDD 15.19 mV (1.266%), VSS 12.99 mV      pass
 the workload            (1.083%)
-Floorplan               pins by side, regions, layers                   pass
-Scan chains             16 chains of 1,058 to 1,059 flops, groups       pass
+Floorplan               pins by side, regions, layers                    pass
+Scan chains             16 chains of 1,058 to 1,059 flops, groups        pass
                         24.99 to 25.01%
-Scan shift simulation   16 chains, 16,936 flops, 5 windows, 4 capture   pass
+Scan shift simulation   16 chains, 16,936 flops, 5 windows, 4 capture    pass
                         stops
-Reset simulation        outputs known after each reset                  pass
-Early sign-off          lock, exceptions, constrained, sdc on the       pass
+Reset simulation        outputs known after each reset                   pass
+Early sign-off          lock, exceptions, constrained, sdc on the        pass
                         placed DEF
-Hand-off views          every view written; abstract and the three      pass
+Hand-off views          every view written; abstract and the three       pass
                         modes' flat constraints checked
-======================  =============================================  ======
+======================  ===============================================  ======
 
 The drop at 1.25 times the workload fell from 1.94% to 1.27% of the
 supply, and the sign-off's static drop at the workload from 1.21% to
