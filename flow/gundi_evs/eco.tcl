@@ -199,6 +199,46 @@ puts "ECO passes: [expr {min($pass, $last_pass + 1) - 1}]"
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 
+# Cut layers at the notch
+# The floorplan starts the notch obstructions 0.21 um beyond the die edge,
+# so that pins ending on the edge do not touch them. Cut layers carry no
+# pins, but a cut in that gap keeps only the router's spacing to the
+# obstruction, and sign-off measures its spacing to the die edge itself (on
+# the seventh routing run, ten Via3 and Via4 cuts on the packet add pins
+# stood 0.27 um from the edge against 0.29). The cut obstructions are
+# therefore laid from the edge, and the next router call mends such cuts.
+set die_box  [[block] getDieArea]
+set corner   {}
+foreach point [[[block] getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x != [$die_box xMin] && $x != [$die_box xMax] && $y != [$die_box yMin] && $y != [$die_box yMax]} {
+        set corner $point
+    }
+}
+if {[llength $corner] != 2} {
+    error "die outline has no inner corner"
+}
+lassign $corner corner_x corner_y
+set laid 0
+foreach obstruction [[block] getObstructions] {
+    set box   [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+        continue
+    }
+    if {[$box xMax] != [$die_box xMax] || [$box yMax] != [$die_box yMax] ||
+        [$box xMin] <= $corner_x || [$box yMin] <= $corner_y} {
+        continue
+    }
+    odb::dbObstruction_destroy $obstruction
+    odb::dbObstruction_create [block] $layer $corner_x $corner_y [$die_box xMax] [$die_box yMax]
+    incr laid
+}
+if {$laid == 0} {
+    error "no cut obstruction over the notch"
+}
+puts "cut obstructions laid from the notch edge: $laid"
+
 # A further call of the router goes on from the wires of the last one and
 # can mend a short that the last one left. Nets still shorted after it are
 # routed afresh.
