@@ -47,3 +47,8 @@ eco_sixth_two_pass,4576ba8,NUM_SLICES=5,ECO round of 4576ba8 on route_sixth,-0.0
 eco_sixth_trial,ad1c290 (default area price),NUM_SLICES=5,ECO round with repeated passes on route_sixth,0.01,0.0,0.03,,0,,,four passes (-0.53 / -0.052 / -0.007 ns at their starts); later repairs took back the buffer the path needed; 18.8 min; not signed off
 eco_sixth,ad1c290 (route stage built at 4576ba8),NUM_SLICES=5,ECO round on route_sixth and whole sign-off,0.035,0.0,0.029,,0,108329,1913601,three passes; 1826 hold cells taken out and 2589 at the end (1.185%); round 24.3 min; sign-off: 24 checks pass and none fails; open only bench coverage mutants gatesim goals (slice throughput); 211.06 mW; static drop 0.67%; own 1.25x drop 1.27%
 fill_sixth,fade649 (ECO stage of ad1c290; pending rows fb6954f),NUM_SLICES=5,fill stage and seventh whole sign-off,0.035,0.0,0.029,,0,108329,1913601,"Metal1 to Metal5 filled at 0.42 um (0.52 to 2.05 mm2 a layer); die outline on the placement boundary layer; sign-off DRC runs the density rules: Activ 31.6% and Metal2 32.7% of the L below 35%, windows over the notch flagged; all other checks as eco_sixth; parasitics and slack unchanged"
+trial_band_seventh,scratch of 3cad62a,NUM_SLICES=5,placement and its global route (4 threads),-0.17,,-0.63,"27,914 tracks",,,,density limit of 20% on the band above slice 3 from the queue column to its EVB east edge; 148% at the notch corner; not routed since the route stage closed; not taken
+place_seventh,ef0fed5 (flow of fb6954f),NUM_SLICES=5,placement and its global route (8 threads),-0.35,,-0.63,"30,068 tracks",,,,76486 synthesized cells; tightest 199% at (1872; 1281 um) at the top left of slice 3 EVB
+route_seventh,ef0fed5 (flow of fb6954f),NUM_SLICES=5,route stage (8 threads),-0.18,-0.47,-0.07,"36,689 tracks at the route stage",0,,,global-route estimate; router ended by itself with 0 violations after 62 iterations and 51.9 min
+eco_seventh_first,33b241e (route stage of ef0fed5),NUM_SLICES=5,ECO round and fill; eighth whole sign-off (stopped),0.03,0.0,0.03,,0,109284,1946570,"two passes; 3827 hold cells out and 2973 at the end (1.342%); sign-off routing failed on 10 Via3 and Via4 cuts 0.27 um from the notch edge on the packet add pins; 22 checks had passed when the run was stopped"
+fill_seventh,b88d99d (route stage of ef0fed5),NUM_SLICES=5,ECO round with the notch cut obstructions; fill; ninth whole sign-off,0.0995,0.0,0.026,,0,109284,1946570,"last router call mended 9 cuts at the notch edge; sign-off: 23 checks pass and none fails; open bench coverage mutants gatesim goals (throughput) and drc (density); recovery +0.072 ns; 214.72 mW; static drop 0.69%; own 1.25x drop 1.48%; Activ 31.7% and Metal2 32.4% of the L"

@@ -490,3 +490,77 @@ proof that the filled stage's netlist equals the RTL (``make equiv
 EQUIV_STAGE=final``) passed in 504 s, and ``make handoff`` wrote every
 view with both view checks passing. The local ``.ci/run`` of commit
 ``fb6954f`` passed in 1 h 42 min, its first part beside this run.
+
+10. Eighth run, stopped
+=======================
+
+The eighth whole sign-off ran on commit ``33b241e``, on the fill stage
+of the seventh routing run (run record Routing, section 14), built from
+the RTL of commit ``ef0fed5``. Its routing check failed on ten cuts at
+the notch's west edge, on the packet add pins (seven Via3 and three Via4)::
+
+    FAIL  routing      5 of 7 items passed, 1517 s
+            fail rules/Cut_Spacing/Via3: 7 in .../routing/violations.txt: _016740_ and obstruction: ... at 1759.065 1405.320 um, add_pkt_word[21] and obstruction: ...
+            fail rules/Cut_Spacing/Via4: 3 in .../routing/violations.txt: add_pkt_word[21] and obstruction: ... at 1759.065 1490.580 um, add_pkt_word[3] and obstruction: ...
+
+The router had dropped each cut on the centre of its pin, 0.27 um from
+the die edge. The floorplan starts the notch obstructions 0.21 um beyond
+the edge, so that pins ending on the edge do not touch them (section 11.1
+of the run record Routing), and the router kept its cut spacing to that
+obstruction, while the routing check holds the cut to 0.29 um (Via3 with
+adjacent cuts) from the die edge. The sixth routing run had no cut there.
+Before it was stopped, the run had passed 22 checks, among them slack,
+ir, equiv, lvs and rtl, with bench, coverage, mutants and gatesim open
+on the throughput runs; DRC had not ended. The ECO round of commit
+``b88d99d`` lays the cut obstructions of the notch from the die edge
+before its last router call, which found nine cuts and mended them.
+
+11. Ninth run
+=============
+
+The ninth whole sign-off (``signoff run signoff/gundi_evs.toml
+--record``, signoff 1.6d) ran on commit ``b88d99d``, on the fill stage of
+the seventh routing run with the ECO round of that commit. It wrote
+``runs/signoff.csv`` and took 1 h 9 min; DRC ended last, after 4,135 s.
+The verdict was::
+
+    SIGNOFF OPEN gundi_evs (not signed off): 23 passed; open: bench,
+    coverage, mutants, gatesim, drc, goals
+
+No check failed. ``signoff_excerpts.txt`` holds the lines of the report.
+The following table compares it with the seventh run, the last one on
+the RTL before the starvation guard change.
+
+=============  ======================================  ======================================
+Check          Seventh run (fill of fade649)           Ninth run (b88d99d)
+=============  ======================================  ======================================
+bench          open on test=weight0 (2.29)             open on test=weight0 (2.34) and
+                                                       test=sustained (2.53); test=retry with
+                                                       the starvation case passes (356 falls)
+gatesim        open on test=weight0                    open on test=weight0 and
+                                                       test=sustained, on both netlists
+size           75,914 cells                            76,463 cells (70,729 without buffers
+                                                       and ties), planned 105,000
+slack          setup +0.034547 ns, hold +0.029406 ns   setup +0.099515 ns (func, slow), recovery
+                                                       +0.07157 ns, hold +0.025773 ns (func and
+                                                       capture, fast)
+ir             VSS 8.013 mV (0.668%)                   VSS 8.224 mV (0.685%), VDD 7.82 mV
+power          211.06 mW                               214.72 mW
+routing        pass with the fill                      pass with the fill, after the cut fix
+                                                       of section 10
+lvs, antenna   pass                                    pass
+drc            density open on 4 items                 density open on the same 4 items:
+                                                       Activ 31.69% and Metal2 32.38% of the
+                                                       L, windows over the notch at 28.4 to
+                                                       32.3% (Activ) and 26.4 to 51.3%
+                                                       (metal) inside the die
+=============  ======================================  ======================================
+
+The project's own checks ran on the same stage: hold buffers 2,973 cells
+(1.342%), utilization 66.7% over the L (64.4% placed), shift drop VDD
+4.22 mV and VSS 4.42 mV (0.35% and 0.37%), and drop at 1.25 times the
+workload VDD 17.74 mV (1.48%) and VSS 14.35 mV (1.20%), with this run's
+typical parasitics and instance powers. The proof that the filled stage's
+netlist equals the RTL passed in 281 s, and ``make handoff`` wrote every
+view with both view checks passing. The chain, floorplan, scan shift and
+four-state reset checks passed on the placed stage of the same build.
