@@ -715,9 +715,28 @@ Hold cells at the end                2,973, 26,120 um2, 1.342%
 Whole round                          about 17 min
 ===================================  ============================
 
-The fill stage then ran as in section 13.2. The log of this route stage
-was overwritten by a later make call in the same build folder, which
-started the layout again after a change of the design description; the
-stages 1 to 5 were then built again on eight threads and gave the same
-placement picture and overflow, and the route, ECO and fill stages were
-kept. The Makefile now stamps synthesis by the RTL files alone.
+The fill stage then ran as in section 13.2.
+
+14.3 Cuts at the notch edge
+---------------------------
+
+The sign-off's routing check of this stage failed on ten Via3 and Via4
+cuts on the packet add pins, 0.27 um from the notch's west edge against
+0.29 um (run record Sign-off, section 10). The ECO round of commit
+``b88d99d`` lays the cut-layer obstructions of the notch from the die edge
+instead of 0.21 um beyond it, before its last router call. That call
+found nine violations against them and ended with none; the round's other
+figures were those of section 14.2, and the sign-off's routing check then
+passed.
+
+14.4 Build folder
+-----------------
+
+The log of this route stage was overwritten by a later make call in the
+same build folder, which started the layout again after a change of the
+design description. The stages 1 to 5 were then built again on eight
+threads and gave the same placement picture and overflow, and the route,
+ECO and fill stages were kept. The Makefile now stamps synthesis by the
+RTL files alone. A clean checkout of commit ``b88d99d`` built by
+``.ci/run`` on eight threads gave a netlist and placed and clock stages
+identical to these.
