@@ -738,5 +738,5 @@ design description. The stages 1 to 5 were then built again on eight
 threads and gave the same placement picture and overflow, and the route,
 ECO and fill stages were kept. The Makefile now stamps synthesis by the
 RTL files alone. A clean checkout of commit ``b88d99d`` built by
-``.ci/run`` on eight threads gave a netlist and placed and clock stages
-identical to these.
+``.ci/run`` on eight threads gave a netlist and placed, clock, routed, ECO
+and fill stages identical to these, and passed in 2 h 7 min.

@@ -158,12 +158,10 @@ open items again at its end. CI passed on commit `b9fc6b4` in 1 h
 44 min, on the RTL before the starvation guard change. On the RTL of
 commit `ef0fed5` the route stage's router needs 62 iterations and 52
 minutes on eight threads, against 11 before (run record Routing,
-section 14), so a CI run takes about 40 minutes longer. No local run of
-`.ci/run` was made on this layout. The build is repeatable on eight
-threads: the placement built again in the same folder gave the same
-overflow, slack and picture, and on the sixth routing run a clean
-checkout gave identical placed, routed, ECO and fill stages (run record
-Sign-off, section 9).
+section 14). A local run of `.ci/run` on eight threads from a clean
+checkout of commit `b88d99d`, after the ninth whole sign-off, passed in
+2 h 7 min, and its netlist and placed, clock, routed, ECO and fill stages
+were identical to the signed-off ones.
 
 | Target              | Does                                                                                    |
 |---------------------|-----------------------------------------------------------------------------------------|
