@@ -523,10 +523,11 @@ the data phase of its write, and its landing retries every group with waiting
 handles. A read of STATUS sampled 3 or more ``fabric_clk`` edges after the
 landing returns COPY = 0, unless a further copy is wanted.
 
-After a scheduler reset STATUS.COPY reads 1 from the fall of ACTIVE until the
-last of the repeated copies has landed. It reads 0 at most |L_ACTIVE_COPY|
-``fabric_clk`` edges after STATUS.ACTIVE first reads 1, unless a write asks for
-a further copy.
+After a scheduler reset STATUS.COPY reads 1 from at most 3 ``fabric_clk``
+edges after STATUS.ACTIVE first reads 0 until the last of the repeated copies
+has landed, so the first reads that return ACTIVE = 0 can still return
+COPY = 0. It reads 0 at most |L_ACTIVE_COPY| ``fabric_clk`` edges after
+STATUS.ACTIVE first reads 1, unless a write asks for a further copy.
 
 The scheduler domain resets its own copy to the reset values (every mask 0,
 every weight 15) with ``sched_rst_n``, and the copies that repeat through the
