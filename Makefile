@@ -50,6 +50,19 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 $(PNR_DIR)/inputs.sha: FORCE
 	$(call content_stamp,$(FLOW_FILES) $(SDC_FILES))
 
+# Inputs of the stages after the route that the flow stamp leaves out
+$(PNR_DIR)/fill_inputs.sha: FORCE
+	$(call content_stamp,flow/gundi_evs/fill_rules.json)
+
+$(PNR_DIR)/gds_inputs.sha: FORCE
+	$(call content_stamp,flow/gundi_evs/gds_boundary.py)
+
+$(PNR_DIR)/handoff_inputs.sha: FORCE
+	$(call content_stamp,$(HANDOFF_TCL) $(SDC_FILES) flow/lib/extract.tcl)
+
+$(PNR_DIR)/check_inputs.sha: FORCE
+	$(call content_stamp,scripts/check_abstract.tcl scripts/check_handoff_sdc.tcl)
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -129,7 +142,7 @@ $(PNR_DIR)/%.v: $(PNR_DIR)/%.odb
 
 # GDS of a routed stage, cell layouts merged
 gds: $(PNR_DIR)/$(FINAL_STAGE).gds
-$(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb flow/gundi_evs/gds_boundary.py
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb $(PNR_DIR)/gds_inputs.sha
 	STAGE=$* $(PNR_ENV) $(RUN_PNR) flow/gundi_evs/gds.tcl > $(PNR_DIR)/$*_gds.log 2>&1 || (tail -20 $(PNR_DIR)/$*_gds.log; exit 1)
 
 # ECO round on the routed stage, timed on its own extraction
@@ -139,7 +152,7 @@ $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/6_route.odb
 
 # Metal fill of the ECO round's database
 fill: $(PNR_DIR)/8_fill.odb
-$(PNR_DIR)/8_fill.odb: $(PNR_DIR)/7_eco.odb flow/gundi_evs/fill_rules.json
+$(PNR_DIR)/8_fill.odb: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/fill_inputs.sha
 	$(PNR_ENV) $(RUN_PNR) flow/gundi_evs/fill.tcl > $(PNR_DIR)/8_fill.log 2>&1 || (tail -30 $(PNR_DIR)/8_fill.log; exit 1)
 	grep -E "^fill" $(PNR_DIR)/8_fill.log
 
@@ -292,7 +305,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(PNR_DIR)/$(FINAL_STAGE).gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_LAYOUT) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/gundi_evs/handoff.tcl flow/lib/extract.tcl
+$(HANDOFF_LAYOUT) &: $(PNR_DIR)/$(FINAL_STAGE).odb $(PNR_DIR)/handoff_inputs.sha
 	@mkdir -p $(HANDOFF_DIR)
 	STAGE=$(FINAL_STAGE) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) EXTRACT_OPTIONS="$(PNR_EXTRACT)" \
 	$(PNR_ENV) $(RUN_PNR) flow/gundi_evs/handoff.tcl > $(PNR_DIR)/handoff.log 2>&1 || (tail -20 $(PNR_DIR)/handoff.log; exit 1)
@@ -301,25 +314,25 @@ $(HANDOFF_LAYOUT) &: $(PNR_DIR)/$(FINAL_STAGE).odb flow/gundi_evs/handoff.tcl fl
 view_mode   = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb $(HANDOFF_SPEF) $(SDC_FILES) flow/gundi_evs/timing_view.tcl
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(PNR_DIR)/$(FINAL_STAGE).odb $(HANDOFF_SPEF) $(PNR_DIR)/handoff_inputs.sha
 	STAGE=$(FINAL_STAGE) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 	SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_$(call view_corner,$*).spef) VIEW_FILE=$(abspath $@) \
 	$(PNR_ENV) $(RUN_PNR) flow/gundi_evs/timing_view.tcl > $(PNR_DIR)/view_$*.log 2>&1 || (tail -20 $(PNR_DIR)/view_$*.log; exit 1)
 	test -s $@
 
 # Flat constraints of one mode, named $(TOP)_MODE.sdc
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(SDC_FILES) flow/gundi_evs/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/$(FINAL_STAGE).odb $(HANDOFF_DIR)/$(TOP)_slow.spef $(PNR_DIR)/handoff_inputs.sha
 	STAGE=$(FINAL_STAGE) SDC_MODE=$* SPEF=$(abspath $(HANDOFF_DIR)/$(TOP)_slow.spef) SDC_FILE=$(abspath $@) \
 	$(PNR_ENV) $(RUN_PNR) flow/gundi_evs/handoff_sdc.tcl > $(PNR_DIR)/sdc_$*.log 2>&1 || (tail -20 $(PNR_DIR)/sdc_$*.log; exit 1)
 	test -s $@
 
 # Checks of the views, each log kept only when its check passes
-$(PNR_DIR)/check_abstract.log: $(HANDOFF_DIR)/$(TOP).lef $(PNR_DIR)/$(FINAL_STAGE).odb scripts/check_abstract.tcl
+$(PNR_DIR)/check_abstract.log: $(HANDOFF_DIR)/$(TOP).lef $(PNR_DIR)/$(FINAL_STAGE).odb $(PNR_DIR)/check_inputs.sha
 	ABSTRACT=$(abspath $<) DEF=$(abspath $(PNR_DIR)/$(FINAL_STAGE).def) \
 	$(PNR_ENV) $(RUN_PNR) scripts/check_abstract.tcl > $@.new 2>&1 || (grep -E "^(ABSTRACT|obstruction)" $@.new || tail -5 $@.new; exit 1)
 	mv $@.new $@
 
-$(PNR_DIR)/check_sdc_%.log: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v scripts/check_handoff_sdc.tcl
+$(PNR_DIR)/check_sdc_%.log: $(HANDOFF_DIR)/$(TOP)_%.sdc $(HANDOFF_DIR)/$(TOP).v $(PNR_DIR)/check_inputs.sha
 	SDC=$(abspath $<) HANDOFF_NETLIST=$(abspath $(HANDOFF_DIR)/$(TOP).v) \
 	$(PNR_ENV) $(RUN_PNR) scripts/check_handoff_sdc.tcl > $@.new 2>&1 || (grep -E "^HANDOFF" $@.new || tail -5 $@.new; exit 1)
 	mv $@.new $@
