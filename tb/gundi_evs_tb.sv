@@ -194,6 +194,7 @@ module gundi_evs_tb;
 
     add_item_t add_queue[2][$];
     int        event_group[int unsigned];
+    bit        noc_open[int unsigned];
     int        add_gap_percent[2]  = '{0, 0};
     longint    add_accepted[2]     = '{0, 0};
     longint    add_last_cycle[2]   = '{0, 0};
@@ -221,8 +222,18 @@ module gundi_evs_tb;
         item.ev    = make_event(tag, group, kind, port);
         item.owner = owner;
         event_group[item.ev.id] = group;
+        if (port == PORT_NOC)
+            noc_open[item.ev.id] = 1;
         add_queue[port].push_back(item);
     endtask
+
+    // A scheduler reset loses the events in the block. Those still queued
+    // at the interconnect port are offered again, so they stay counted.
+    function automatic void noc_open_clear();
+        noc_open.delete();
+        foreach (add_queue[PORT_NOC][i])
+            noc_open[add_queue[PORT_NOC][i].ev.id] = 1;
+    endfunction
 
     task automatic drive_add(input int port, input bit valid, input evs_event_t ev);
         if (port == PORT_PKT) begin
@@ -287,6 +298,7 @@ module gundi_evs_tb;
     localparam int CORE_RANDOM = 0;
     localparam int CORE_EAGER  = 1;
     localparam int CORE_STALL  = 2;
+    localparam int CORE_ANSWER = 3;
 
     int          core_mode[NUM_CORES];
     int          core_ready_percent[NUM_CORES];
@@ -336,6 +348,7 @@ module gundi_evs_tb;
         logic [95:0] data;
         logic [95:0] last_data;
         bit          last_valid;
+        bit          valid_before;
         longint      busy_from;
         bit          busy_timing;
         seen         = 0;
@@ -391,8 +404,9 @@ module gundi_evs_tb;
             epoch = sched_epoch;
 
             // dispatch port
-            valid = disp_valid[c];
-            data  = disp_data[96*c +: 96];
+            valid        = disp_valid[c];
+            data         = disp_data[96*c +: 96];
+            valid_before = last_valid;
             if (judge && sched_rst_n) begin
                 if (last_valid && !valid && seen)
                     fail($sformatf("core %0d: disp_valid fell without a transfer", c));
@@ -421,9 +435,10 @@ module gundi_evs_tb;
 
             // ready
             case (core_mode[c])
-                CORE_EAGER: ready = !core_stale_hold[c];
-                CORE_STALL: ready = 0;
-                default:    ready = !core_holding[c] && chance(core_ready_percent[c]);
+                CORE_EAGER:  ready = !core_stale_hold[c];
+                CORE_ANSWER: ready = valid_before && !core_stale_hold[c];
+                CORE_STALL:  ready = 0;
+                default:     ready = !core_holding[c] && chance(core_ready_percent[c]);
             endcase
             disp_ready[c] = ready;
             if (valid && ready && judge && sched_rst_n && !core_holding[c]) begin
@@ -563,6 +578,7 @@ module gundi_evs_tb;
         foreach (offer_parity[i])
             offer_parity[i] = -1;
         model.sched_reset(cycle);
+        noc_open_clear();
         stale_at_reset = 0;
         for (int c = 0; c < NUM_CORES; c++)
             if (core_holding[c]) begin
@@ -1076,8 +1092,22 @@ module gundi_evs_tb;
         end
     endtask
 
+    // Both ports draw an event kind alike, with atomic tags from the flow pool
+    task automatic traffic_pick(output logic [31:0] tag, output int group, output logic [1:0] kind);
+        int pick;
+        pick  = $urandom_range(99, 0);
+        tag   = add_tag_pool[$urandom_range(add_tag_pool.size() - 1, 0)];
+        group = rand_range(traffic_group_low, traffic_group_high);
+        kind  = TYPE_ATOMIC;
+        if (pick < traffic_reserved) begin
+            kind = chance(50) ? 2'd2 : 2'd3;
+        end else if (pick < traffic_reserved + traffic_parallel) begin
+            kind = TYPE_PARALLEL;
+            tag  = traffic_tag();
+        end
+    endtask
+
     initial begin : traffic_generator
-        int          pick;
         int          group;
         logic [1:0]  kind;
         logic [31:0] tag;
@@ -1087,16 +1117,7 @@ module gundi_evs_tb;
             if (!traffic_on)
                 continue;
             while (add_queue[PORT_PKT].size() < traffic_depth) begin
-                pick  = $urandom_range(99, 0);
-                tag   = add_tag_pool[$urandom_range(add_tag_pool.size() - 1, 0)];
-                group = rand_range(traffic_group_low, traffic_group_high);
-                kind  = TYPE_ATOMIC;
-                if (pick < traffic_reserved)
-                    kind = chance(50) ? 2'd2 : 2'd3;
-                else if (pick < traffic_reserved + traffic_parallel) begin
-                    kind = TYPE_PARALLEL;
-                    tag  = traffic_tag();
-                end
+                traffic_pick(tag, group, kind);
                 if (traffic_side_group >= 0 && chance(traffic_side_pct)) begin
                     group = traffic_side_group;
                     kind  = TYPE_PARALLEL;
@@ -1104,11 +1125,13 @@ module gundi_evs_tb;
                 end
                 send(PORT_PKT, tag, group, kind);
             end
-            while (traffic_noc && add_queue[PORT_NOC].size() < traffic_depth) begin
-                tag = add_tag_pool[$urandom_range(add_tag_pool.size() - 1, 0)];
-                send(PORT_NOC, chance(traffic_parallel) ? traffic_tag() : tag,
-                     rand_range(traffic_group_low, traffic_group_high),
-                     chance(traffic_parallel) ? TYPE_PARALLEL : TYPE_ATOMIC);
+
+            // The interconnect port pauses while 32 of its events are
+            // undispatched (rule C4).
+            while (traffic_noc && add_queue[PORT_NOC].size() < traffic_depth
+                   && noc_open.num() < RESERVED_ENTRIES) begin
+                traffic_pick(tag, group, kind);
+                send(PORT_NOC, tag, group, kind);
             end
         end
     end
@@ -1132,6 +1155,7 @@ module gundi_evs_tb;
     bit     measuring = 0;
     longint port_offered[2];
     longint port_taken[2];
+    longint noc_paused;
 
     always @(posedge sched_clk)
         if (measuring) begin
@@ -1141,9 +1165,22 @@ module gundi_evs_tb;
             port_taken[PORT_NOC]   += add_noc_valid & add_noc_ready;
         end
 
+    // An interconnect event counts for rule C4 from its queueing to its
+    // dispatch transfer, or to its add transfer if it is of a reserved type
+    // and discarded. A pause is sampled before the transfers of its edge.
+    always @(posedge sched_clk) begin
+        if (measuring && !add_noc_valid && noc_open.num() >= RESERVED_ENTRIES)
+            noc_paused++;
+        if (add_noc_valid && add_noc_ready && add_noc_type[1])
+            noc_open.delete(word_id(add_noc_word));
+        for (int c = 0; c < NUM_CORES; c++)
+            if (disp_valid[c] && disp_ready[c])
+                noc_open.delete(word_id(disp_data[96*c +: 64]));
+    end
+
     // The interconnect port may pause for rule C4 where the test allows it
     task automatic measure_slices(input int window, output real worst, output real overall,
-                                  input bit noc_may_pause = 0);
+                                  output real paused, input bit noc_may_pause = 0);
         longint idle_cycles;
         longint cycles_sum;
         longint ops_sum;
@@ -1158,6 +1195,7 @@ module gundi_evs_tb;
         events_start = model.dispatched_total;
         port_offered = '{0, 0};
         port_taken   = '{0, 0};
+        noc_paused   = 0;
         measuring    = 1;
         for (int i = 0; i < window; i++) begin
             sched_step();
@@ -1173,6 +1211,8 @@ module gundi_evs_tb;
         $display("add ports: valid in %0.1f%% and %0.1f%% of cycles, %0.3f and %0.3f transfers a cycle",
                  100.0 * port_offered[PORT_PKT] / window, 100.0 * port_offered[PORT_NOC] / window,
                  real'(port_taken[PORT_PKT]) / window, real'(port_taken[PORT_NOC]) / window);
+        paused = 100.0 * noc_paused / window;
+        $display("interconnect port paused by rule C4 in %0.1f%% of cycles", paused);
         if (port_offered[PORT_PKT] != window || (!noc_may_pause && port_offered[PORT_NOC] != window))
             fail("an add port was idle in the window, so the slices were not under sustained load");
         worst      = 0.0;
@@ -1197,6 +1237,18 @@ module gundi_evs_tb;
             overall = real'(cycles_sum) / real'(ops_sum);
     endtask
 
+    function automatic void noc_open_check();
+        if (noc_open.num() != 0)
+            fail($sformatf("%0d interconnect events still counted for rule C4 after the drain", noc_open.num()));
+    endfunction
+
+    function automatic void print_figures(input string prefix, input real worst, input real overall,
+                                          input real paused);
+        $display("FIGURE %sslice_cycles_per_op %0.2f", prefix, worst);
+        $display("FIGURE %sall_slices_cycles_per_op %0.2f", prefix, overall);
+        $display("FIGURE %snoc_paused_percent %0.1f", prefix, paused);
+    endfunction
+
     // ------------------------------------------------------------------------
     // Test: workload
     // ------------------------------------------------------------------------
@@ -1211,6 +1263,7 @@ module gundi_evs_tb;
         int  window;
         real worst;
         real overall;
+        real paused;
         logic [31:0] waits;
         for (int g = 8; g < 12; g++)
             set_mask(g, 16'h00ff);
@@ -1248,17 +1301,16 @@ module gundi_evs_tb;
         make_even_flow_pool(flows);
         traffic_on = 1;
         sched_step(warm);
-        measure_slices(window, worst, overall);
+        measure_slices(window, worst, overall, paused, 1);
         if (weight_zero_group) begin
             $display("slice cycles per operation with group 1 on two cores at weight 0: %0.2f", worst);
-            if ($rtoi(worst * 100.0 + 0.5) > 200)
-                fail($sformatf("slice cycles per operation %0.3f over 2.00 with a group at weight 0", worst));
+            print_figures("weight0_", worst, overall, paused);
             read_counter(REG_WAIT_COUNT, waits);
             if (waits == 0)
                 fail("group 1 never waited, so the case was not reached");
             $display("handles waited: %0d", waits);
         end else begin
-            $display("FIGURE slice_cycles_per_op %0.2f", worst);
+            print_figures("", worst, overall, paused);
         end
         traffic_on   = 0;
         traffic_noc  = 0;
@@ -1267,7 +1319,13 @@ module gundi_evs_tb;
             core_add_percent[c] = 0;
         drain(30000);
         check_counters();
+        noc_open_check();
         $display("events dispatched: %0d", model.dispatched_total);
+
+        // The bound is checked last, because the simulator stops at the
+        // first failure and the drain must be checked as well.
+        if (weight_zero_group && $rtoi(worst * 100.0 + 0.5) > 200)
+            fail($sformatf("slice cycles per operation %0.3f over 2.00 with a group at weight 0", worst));
     endtask
 
     // ------------------------------------------------------------------------
@@ -2615,37 +2673,27 @@ module gundi_evs_tb;
     // ------------------------------------------------------------------------
     // Test: sustained load on both add ports
     // ------------------------------------------------------------------------
-    bit noc_open[int unsigned];
-
-    // Interconnect events not yet offered to a core
-    initial begin : noc_open_monitor
-        bit last_valid[NUM_CORES];
-        foreach (last_valid[c])
-            last_valid[c] = 0;
-        forever begin
-            sched_step();
-            for (int c = 0; c < NUM_CORES; c++) begin
-                if (disp_valid[c] && !last_valid[c])
-                    noc_open.delete(word_id(disp_data[96*c +: 64]));
-                last_valid[c] = disp_valid[c];
-            end
-        end
-    end
-
     task automatic test_sustained();
         bit  load;
         int  weight0_group;
+        int  answer;
         real worst;
         real overall;
+        real paused;
 
         weight0_group = 0;
+        answer        = 0;
         void'($value$plusargs("weight0_group=%d", weight0_group));
+        void'($value$plusargs("answer=%d", answer));
         if (weight0_group != 0) begin
             set_mask(0, 16'h0003);
             set_weight(0, 4'd0);
             wait_active_settled();
         end
-        cores_set(CORE_EAGER, 100, 0, 0, 0);
+
+        // With answer set, a core raises disp_ready only in the cycle after
+        // it has seen disp_valid.
+        cores_set(answer != 0 ? CORE_ANSWER : CORE_EAGER, 100, 0, 0, 0);
 
         load = 1;
         fork
@@ -2654,23 +2702,21 @@ module gundi_evs_tb;
             while (load) begin
                 while (add_queue[PORT_PKT].size() < 4)
                     send(PORT_PKT, $urandom(), rand_range(0, 15), chance(70) ? TYPE_ATOMIC : TYPE_PARALLEL);
-                while (add_queue[PORT_NOC].size() < 4 && noc_open.num() < RESERVED_ENTRIES) begin
-                    noc_open[next_id] = 1;
+                while (add_queue[PORT_NOC].size() < 4 && noc_open.num() < RESERVED_ENTRIES)
                     send(PORT_NOC, $urandom(), rand_range(0, 15), chance(70) ? TYPE_ATOMIC : TYPE_PARALLEL);
-                end
                 sched_step();
             end
 
             begin
                 sched_step(4000);
-                measure_slices(16000, worst, overall, 1);
+                measure_slices(16000, worst, overall, paused, 1);
                 load = 0;
             end
         join
-        $display("FIGURE sustained_slice_cycles_per_op %0.2f", worst);
-        $display("FIGURE sustained_all_slices_cycles_per_op %0.2f", overall);
+        print_figures("sustained_", worst, overall, paused);
         drain(40000);
         check_counters();
+        noc_open_check();
         if ($rtoi(worst * 100.0 + 0.5) > 200)
             fail($sformatf("slice cycles per operation %0.3f over 2.00 under sustained load", worst));
     endtask
