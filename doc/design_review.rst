@@ -96,13 +96,13 @@ table, which the plan does not cover.
 ===  ==============================================  ========  ==============================================  ==========================================
 ID   Failing case                                    Severity  Fix                                             Covered by
 ===  ==============================================  ========  ==============================================  ==========================================
-R16  Under the sustained workload one slice is       medium    None in the RTL. Port buffer entries that       ``+test=workload`` and
-     busy with releases, dispatches and retries                pass each other, urgent adds for a FIFO that    ``+test=weight0``, listed in
-     while its two-deep add FIFOs are full. Each               holds back its port and deeper add FIFOs        ``signoff/pending`` with the figure
-     port's head waits for that slice, the other               reach 2.01 to 2.25. Each slice still gets the
-     slices run out of adds and idle in 14% of                 same share of each in-order port, so the slice
-     their slots, and the slowest reaches 2.32                 with the most work per event paces all of
-     cycles per operation against 2.00                         them. A dispatch port with two event
+R16  Under the sustained workload one slice is       medium    None in the RTL. Port buffer entries that       ``+test=workload``,
+     busy with releases, dispatches and retries                pass each other, urgent adds for a FIFO that    ``+test=weight0`` and
+     while its two-deep add FIFOs are full. Each               holds back its port and deeper add FIFOs        ``+test=sustained``, listed in
+     port's head waits for that slice, the other               reach 2.01 to 2.25. Each slice still gets the   ``signoff/pending`` with the figure
+     slices run out of adds, and the slowest                   same share of each in-order port, so the slice
+     takes more than 2.00 cycles per operation                 with the most work per event paces all of
+     (interface, section Throughput)                           them. A dispatch port with two event
                                                                registers cuts the core loop from 22 to 14
                                                                cycles, and the in-order add ports then pace
                                                                the slices (the run record Slice throughput)

@@ -332,30 +332,60 @@ SLICE_OP_COUNT rises by one for every two cycles of a measurement window. An
 atomic event costs its slice three operations (add, dispatch and release),
 and a parallel event two.
 
-The block misses this target. The following table gives the cycles per
-operation of the slowest slice, and of all slices together where it was
-read, with five slices under the loads of the testbench. Each figure is taken
-from SLICE_OP_COUNT over a window that follows a warm-up.
+The block misses this target. Its figure is the cycles of a window over the
+operations of the slowest slice, read from SLICE_OP_COUNT of every slice
+after a warm-up and again at the end of the window, and for all slices
+together the sum of their cycles over the sum of their operations. The
+following table names the loads of the testbench. Each is legal at the
+ports: both add ports offer an event in every cycle, except that the
+interconnect port pauses while 32 of its events are undispatched (rule C4),
+and every core keeps rules C1 and C2.
 
-=============  =============  ==========  ===================================================
-Run            Slowest slice  All slices  Load
-=============  =============  ==========  ===================================================
-workload       2.32           -           Both add ports loaded, cores ready in 90% of cycles
-                                          with 0 to 3 cycles of work, tags from an even pool
-                                          of 384 flows, 32,000-cycle window
-weight0        2.34           -           As workload, with one group on two cores at
-                                          weight 0
-sustained      2.39 to 2.56   2.33 to     Both add ports offer an event in every cycle,
-                              2.39        uniform random tags and groups, 70% atomic, the
-                                          interconnect port paused only by rule C4, masks 0
-                                          and weights 15, every core ready when offered and
-                                          releasing in the next cycle, 16,000-cycle window
-                                          after 4,000, seeds 1 to 4
-sustained,     2.41 to 2.48   2.33 to     As sustained, with group 0 on two cores at weight 0
-weight0 group                 2.35
-=============  =============  ==========  ===================================================
+==============  ======================================================================
+Load            Definition
+==============  ======================================================================
+workload        Groups 8 to 11 masked to cores 0 to 7 and groups 12 to 15 to cores
+                8 to 15, the other masks 0. Groups 0, 3, 6, 9, 12 and 15 at weights
+                7, 8, 10, 11, 13 and 14, the others at 15. On both ports 2% of the
+                events have a reserved type, 13% are parallel with random tags and
+                85% are atomic with tags from a pool of 384 flows, an equal number
+                in each slice. Groups are uniform over 0 to 15. A core that holds
+                no event drives ``disp_ready`` high in 90% of cycles, offered or
+                not, and holds a taken event 0 to 3 cycles. 32,000-cycle window
+                after 1,500.
+weight0         As workload, with group 1 masked to cores 0 and 1 at weight 0, and
+                8% of the packet port's events replaced by parallel events of
+                group 1 with random tags.
+sustained       Masks 0 and weights 15. On both ports 70% of the events are atomic
+                and 30% parallel, with uniform random tags and groups. Every core
+                drives ``disp_ready`` high in every cycle and releases in the
+                cycle after it takes. 16,000-cycle window after 4,000.
+sustained,      As sustained, with group 0 masked to cores 0 and 1 at weight 0.
+weight-0 group
+sustained,      As sustained, except that a core drives ``disp_ready`` high only in
+answering       the cycle after it has seen ``disp_valid`` high.
+cores
+==============  ======================================================================
 
-With two slices the sustained load gives 2.16 to 2.20 for the slowest slice.
+The next table gives the largest figure over seeds 1 to 20 of the testbench
+at five slices, the default, and at two.
+
+==============  ===============  ===============  ===============  ===============
+Load            Slowest slice,   All slices,      Slowest slice,   All slices,
+                5 slices         5 slices         2 slices         2 slices
+==============  ===============  ===============  ===============  ===============
+workload        2.46             2.36             2.18             2.14
+weight0         2.46             2.37             2.20 (a)         2.15 (a)
+sustained       2.54             2.37             2.21             2.16
+sustained,      2.51             2.38             2.17             2.14
+weight-0 group
+sustained,      2.61             2.40             2.16             2.15
+answering
+cores
+==============  ===============  ===============  ===============  ===============
+
+(a) With two slices group 1 never waits under load weight0, so the
+weight-0 case of that load is not reached.
 
 
 5. Requests that meet

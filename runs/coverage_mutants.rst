@@ -134,3 +134,24 @@ Survivor                                                    Reason
 The mutant check counts these as survivors, since it proves none of them
 equivalent, so the draw over all modules misses its bar in the scratch
 run as well as in sign-off.
+
+6. Testbench that keeps rule C4
+===============================
+
+Commit ``da995ab`` changes the workload generator and the interconnect
+count of the testbench (run record Slice throughput, section 8). The
+scratch measurement of section 5 was repeated on a copy of commit
+``462f4b2`` whose design description leaves out the runs test=weight0 and
+test=sustained. The figures did not change.
+
+======================  =============  =============
+Check                   ``d95e059``    ``462f4b2``
+======================  =============  =============
+Lines                   99.80%         99.80% (979 of 981)
+Branches                99.70%         99.70% (335 of 336)
+Mutants, all modules    25 of 30       25 of 30
+Mutants, control logic  20 of 20       20 of 20
+======================  =============  =============
+
+The two lines not reached are in ``rtl/evs_ingress.v``, and the five
+survivors are those of section 5.

@@ -464,7 +464,78 @@ operations in quick succession, and the in-order ports of section 2.3 are
 expected to stall behind the slice with the most work more often. The run
 stays in the testbench as a listed miss, with its bound of 2.00.
 
-8. Open
+8. Loads held to rule C4
+========================
+
+The workload run of section 1 offered an interconnect event in every cycle
+and never checked rule C4, so its load was not legal at the ports. The
+testbench of commit ``da995ab`` pauses the interconnect port of the
+workload and weight0 runs while 32 of its events are undispatched, and
+counts an event until its dispatch transfer, where the sustained run of
+section 7 counted it until its offer. Both add ports now draw the event
+type and tag in one draw. The sustained run takes ``+answer=1``, in which
+a core drives ``disp_ready`` high only in the cycle after it has seen
+``disp_valid``. The RTL is unchanged. The sign-off testbench run of commit
+``edc5cfd`` (seed 1) gives::
+
+    FIGURE slice_cycles_per_op 2.41
+    FIGURE weight0_slice_cycles_per_op 2.44
+    FIGURE sustained_slice_cycles_per_op 2.50
+
+The following table compares the bench seed before and after the change.
+
+=========  =================  ================
+Run        ``3cad62a``        ``edc5cfd``
+=========  =================  ================
+workload   2.32               2.41
+weight0    2.34               2.44
+sustained  2.53               2.50
+=========  =================  ================
+
+``scripts/throughput_seeds.tcl`` runs each load of the interface's
+Throughput section on seeds 1 to 20 of a bench binary and writes the
+following tables, copied from its output. The five-slice bench is the one
+that the tenth whole sign-off built from commit ``edc5cfd``. The two-slice
+bench was built by the sign-off's bench check from a scratch copy of the
+same commit with ``NUM_SLICES`` = 2, which is not committed. Each cell
+gives the smallest and largest figure, and the paused column the share of
+window cycles in which rule C4 held the interconnect port.
+
+====================  =====  =============  =============  ============  ==========
+Run, 5 slices         Seeds  Slowest slice  All slices     Paused (%)    Over 2.00
+====================  =====  =============  =============  ============  ==========
+workload              20     2.37 to 2.46   2.33 to 2.36   47.0 to 60.8  20
+weight0               20     2.38 to 2.46   2.34 to 2.37   50.2 to 62.8  20
+sustained             20     2.40 to 2.54   2.33 to 2.37   35.5 to 50.9  20
+sustained, weight0    20     2.37 to 2.51   2.32 to 2.38   33.7 to 53.0  20
+sustained, answer     20     2.44 to 2.61   2.35 to 2.40   37.3 to 61.6  20
+====================  =====  =============  =============  ============  ==========
+
+====================  =====  =============  =============  ============  ==========
+Run, 2 slices         Seeds  Slowest slice  All slices     Paused (%)    Over 2.00
+====================  =====  =============  =============  ============  ==========
+workload              20     2.11 to 2.18   2.09 to 2.14   0.0 to 0.0    20
+weight0               0      -              -              -             0
+sustained             20     2.12 to 2.21   2.10 to 2.16   0.0 to 0.0    20
+sustained, weight0    20     2.13 to 2.17   2.10 to 2.14   0.0 to 0.0    20
+sustained, answer     20     2.10 to 2.16   2.09 to 2.15   0.0 to 0.0    20
+====================  =====  =============  =============  ============  ==========
+
+The two-slice sweep exits 1. In all 20 weight0 runs group 1 never waits,
+so the run fails its own case check ("group 1 never waited, so the case
+was not reached") before its bound. Their logs give 2.11 to 2.20 for the
+slowest slice and 2.10 to 2.15 for all slices. The sweep fails in the
+same way on a binary that prints no figure line, on one that prints its
+figures and another error, and on a time-out.
+
+Every load misses 2.00 on every seed at both slice counts. The bound is
+missed by more under the legal workload than under the old one, and with
+five slices rule C4 holds the interconnect port in about half of the
+window. The issue slots of section 2.1 were not sorted for these loads,
+so the share of the miss that the pauses cause was not measured, and the
+gate-level runs were not swept.
+
+9. Open
 =======
 
 A buffer at the ingress only moves the point at which the busiest slice
