@@ -564,3 +564,55 @@ typical parasitics and instance powers. The proof that the filled stage's
 netlist equals the RTL passed in 281 s, and ``make handoff`` wrote every
 view with both view checks passing. The chain, floorplan, scan shift and
 four-state reset checks passed on the placed stage of the same build.
+
+12. Tenth run
+=============
+
+The tenth whole sign-off (``signoff run signoff/gundi_evs.toml
+--record``, signoff 1.6d) ran on commit ``edc5cfd``, on the same fill
+stage as the ninth run. Only the testbench, which now holds every load
+to rule C4 (run record Slice throughput, section 8), and the pending rows
+changed. In a new checkout ``make final`` redid the fill stage and its GDS,
+and the DEF was identical to the ninth run's. The run wrote
+``runs/signoff.csv`` and took 1 h 20 min; DRC ended last, after 4,492 s.
+The verdict was::
+
+    SIGNOFF OPEN gundi_evs (not signed off): 23 passed; open: bench,
+    coverage, mutants, gatesim, drc, goals
+
+No check failed. ``signoff_excerpts.txt`` holds the lines of the report.
+The following table compares it with the ninth run.
+
+=============  ======================================  ======================================
+Check          Ninth run (b88d99d)                     Tenth run (edc5cfd)
+=============  ======================================  ======================================
+bench          open on test=weight0 (2.34) and         open on test=weight0 (2.44) and
+               test=sustained (2.53)                   test=sustained (2.50)
+goals          2.32                                    2.41, with the interconnect port
+                                                       paused by rule C4 in 52.8% of the
+                                                       window
+gatesim        open on test=weight0 and                the same, 2.44 and 2.50 on both
+               test=sustained, on both netlists        netlists
+slack          setup +0.099515 ns, recovery            the same
+               +0.07157 ns, hold +0.025773 ns
+power          214.72 mW                               208.88 mW
+ir             VSS 8.224 mV (0.685%), VDD 7.82 mV      VSS 8.04 mV (0.670%), VDD 7.68 mV
+                                                       (0.640%)
+drc            density open on AFil.g, M2.j and the    the same rules, with the same window
+               windows over the notch                  counts and Activ 31.692% and Metal2
+                                                       32.384% of the L
+=============  ======================================  ======================================
+
+The workload run gives the activity for the power check, so the lower
+power follows from the lighter, legal interconnect load. The two
+``tool:`` rows were tried again and the density rules flag the same
+windows over the notch. The project's own checks ran on the same stage
+with this run's typical parasitics and instance powers: hold buffers
+2,973 cells (1.342%), utilization 66.7% over the L, shift drop VDD
+4.08 mV and VSS 4.24 mV (0.34% and 0.35%), and drop at 1.25 times the
+workload VDD 17.60 mV (1.47%) and VSS 14.15 mV (1.18%). The shift drop
+reads below the ninth run's 4.22 and 4.42 mV on the same stage, whose
+activity does not depend on the testbench. The ninth run's parasitics
+are no longer kept, so the cause was not found. The proof of the final
+netlist and the chain, scan shift and reset checks were not repeated,
+since the stage is unchanged.

@@ -26,9 +26,10 @@ from that stage's DEF.
 ## Status
 
 The design is **not signed off**, because the slice throughput misses
-its bound. The ninth whole sign-off ran on the final stage of the
-seventh routing run, built from the RTL of commit `ef0fed5` (ECO round and
-configuration of commit `b88d99d`). It passed 23 checks and failed none.
+its bound. The tenth whole sign-off ran on the final stage of the
+seventh routing run, built from the RTL of commit `ef0fed5` with the ECO
+round of commit `b88d99d`, and on the testbench, configuration and
+pending rows of commit `edc5cfd`. It passed 23 checks and failed none.
 Setup, hold, recovery and removal pass in every mode and corner, as do
 routing, antenna, LVS, the grid, static drop, the electrical limits,
 equivalence and the crossings. Its verdict was SIGNOFF OPEN, with bench,
@@ -40,45 +41,51 @@ the notch. The project's own checks pass on the same stage. The RTL is
 frozen at commit `ef0fed5`. Each figure names the run and the commit it
 comes from. The open items stand in `signoff/pending`.
 
-| Target (requirements)                         | Measured                                                                                                                    | Run                                                               |
-|-----------------------------------------------|-----------------------------------------------------------------------------------------------------------------------------|-------------------------------------------------------------------|
-| About 105,000 cells, `NUM_SLICES` 2 to 5      | 76,463 synthesized at 5 slices (70,729 without buffers and ties, against a ceiling of 157,500), 109,284 in the final stage  | ninth whole sign-off, b88d99d, and `check_hold_area.tcl`, b88d99d |
-| Utilization 62% over the L                    | 62.0% at the start, 64.4% placed, 66.7% in the final stage                                                                  | `check_utilization.tcl`, b88d99d                                  |
-| Placed WNS within 5% of the period (-0.39 ns) | -0.35 ns                                                                                                                    | seventh routing run, ef0fed5                                      |
-| 128 MHz at the slow corner, routed            | setup +0.100 ns (func and capture, `gen_port[1]` to `gen_slice[2]`), recovery +0.072 ns; 214.72 mW on the workload          | ninth whole sign-off, b88d99d                                     |
-| Hold closed in shift and functional modes     | +0.026 ns at the fast corner in func and capture, +0.028 ns in shift                                                        | ninth whole sign-off, b88d99d                                     |
-| Hold buffers under 2% of cell area            | 1.342%, 2,973 cells                                                                                                         | `check_hold_area.tcl`, b88d99d                                    |
-| Static drop at the workload (1.6%)            | VSS 8.22 mV (0.69%), VDD 7.82 mV (0.65%)                                                                                    | ninth whole sign-off, b88d99d                                     |
-| Functional drop at 1.25x the workload (2%)    | VDD 17.74 mV (1.48%), VSS 14.35 mV (1.20%)                                                                                  | `make check-ir-func`, b88d99d                                     |
-| Shift drop, four groups at 50% toggle (2%)    | VDD 4.22 mV (0.35%), VSS 4.42 mV (0.37%)                                                                                    | `make check-ir-shift`, b88d99d                                    |
-| Clock arrival at port registers within 0.5 ns | passes in every mode and corner, at most 0.31 ns                                                                            | ninth whole sign-off, b88d99d                                     |
-| Slew, capacitance and fanout limits           | pass in every mode and corner                                                                                               | ninth whole sign-off, b88d99d                                     |
-| Detailed routing with no violation            | route stage and ECO round end with 0 router violations; sign-off routing passes with the fill                               | seventh routing run and ninth whole sign-off, b88d99d             |
-| Antenna, LVS                                  | pass with the fill                                                                                                          | ninth whole sign-off, b88d99d                                     |
-| DRC                                           | the kit's main rules pass; the density rules are open on eight rules (AFil.g, M2.j and the windows over the notch)          | ninth whole sign-off, b88d99d                                     |
-| Metal density over the L (kit's 35% to 60%)   | Metal1 and Metal3 to Metal5 35.3 to 44.6% with fill but Metal2 32.4%; Activ 31.7% (open)                                    | ninth whole sign-off, b88d99d                                     |
-| Release to queue write at most 8 cycles       | 8                                                                                                                           | ninth whole sign-off, b88d99d                                     |
-| One slice operation every 2 cycles            | 2.32 cycles on the workload, 2.34 with a group at weight 0, 2.53 under the sustained load (open)                            | ninth whole sign-off, b88d99d; interface, section 4.3             |
-| Bench on the gate netlists                    | every run passes on the synthesized and the final netlist but test=weight0 and test=sustained                               | ninth whole sign-off, b88d99d                                     |
-| 16 chains within 5 flops, groups 23 to 27%    | 16,936 flops in 16 chains of 1,058 to 1,059, 24.99 to 25.01% a group; shift simulation passes                               | `make check-chains scan-sim`, 33b241e                             |
-| Routed netlist equal to the RTL               | proved by the sign-off's equiv and rtl checks, and by `make equiv EQUIV_STAGE=final` on the filled stage                    | ninth whole sign-off, b88d99d; `make equiv`, b88d99d              |
-| Coverage 90% of lines and branches            | 99.80% and 99.70% without the runs test=weight0 and test=sustained (open in sign-off)                                       | run record Coverage and mutants, section 5, 3cad62a               |
-| Mutants 26 of 30 and 14 of 20                 | 25 of 30 and 20 of 20 without those runs (open in sign-off)                                                                 | run record Coverage and mutants, section 5, d95e059               |
-| Hand-off views                                | GDS, L-shaped LEF, netlist, SPEF, timing views for three modes at three corners and flat constraints; both view checks pass | `make handoff`, b88d99d                                           |
-| Whole sign-off                                | SIGNOFF OPEN: 23 checks pass, none fails; bench, coverage, mutants, gatesim, goals and drc open                             | run record Sign-off, section 11                                   |
+| Target (requirements)                         | Measured                                                                                                                                                                                                   | Run                                                                          |
+|-----------------------------------------------|------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------|------------------------------------------------------------------------------|
+| About 105,000 cells, `NUM_SLICES` 2 to 5      | 76,463 synthesized at 5 slices (70,729 without buffers and ties, against a ceiling of 157,500), 109,284 in the final stage                                                                                 | tenth whole sign-off, edc5cfd, and `check_hold_area.tcl`, edc5cfd            |
+| Utilization 62% over the L                    | 62.0% at the start, 64.4% placed, 66.7% in the final stage                                                                                                                                                 | `check_utilization.tcl`, edc5cfd                                             |
+| Placed WNS within 5% of the period (-0.39 ns) | -0.35 ns                                                                                                                                                                                                   | seventh routing run, ef0fed5                                                 |
+| 128 MHz at the slow corner, routed            | setup +0.100 ns (func and capture, `gen_port[1]` to `gen_slice[2]`), recovery +0.072 ns; 208.88 mW on the workload                                                                                         | tenth whole sign-off, edc5cfd                                                |
+| Hold closed in shift and functional modes     | +0.026 ns at the fast corner in func and capture, +0.028 ns in shift                                                                                                                                       | tenth whole sign-off, edc5cfd                                                |
+| Hold buffers under 2% of cell area            | 1.342%, 2,973 cells                                                                                                                                                                                        | `check_hold_area.tcl`, edc5cfd                                               |
+| Static drop at the workload (1.6%)            | VSS 8.04 mV (0.67%), VDD 7.68 mV (0.64%)                                                                                                                                                                   | tenth whole sign-off, edc5cfd                                                |
+| Functional drop at 1.25x the workload (2%)    | VDD 17.60 mV (1.47%), VSS 14.15 mV (1.18%)                                                                                                                                                                 | `make check-ir-func`, edc5cfd                                                |
+| Shift drop, four groups at 50% toggle (2%)    | VDD 4.08 mV (0.34%), VSS 4.24 mV (0.35%)                                                                                                                                                                   | `make check-ir-shift`, edc5cfd                                               |
+| Clock arrival at port registers within 0.5 ns | passes in every mode and corner, at most 0.31 ns                                                                                                                                                           | tenth whole sign-off, edc5cfd                                                |
+| Slew, capacitance and fanout limits           | pass in every mode and corner                                                                                                                                                                              | tenth whole sign-off, edc5cfd                                                |
+| Detailed routing with no violation            | route stage and ECO round end with 0 router violations; sign-off routing passes with the fill                                                                                                              | seventh routing run and tenth whole sign-off, edc5cfd                        |
+| Antenna, LVS                                  | pass with the fill                                                                                                                                                                                         | tenth whole sign-off, edc5cfd                                                |
+| DRC                                           | the kit's main rules pass; the density rules are open on eight rules (AFil.g, M2.j and the windows over the notch)                                                                                         | tenth whole sign-off, edc5cfd                                                |
+| Metal density over the L (kit's 35% to 60%)   | Metal1 and Metal3 to Metal5 35.3 to 44.6% with fill but Metal2 32.4%; Activ 31.7% (open)                                                                                                                   | tenth whole sign-off, edc5cfd (Activ, Metal2); ninth, b88d99d (other layers) |
+| Release to queue write at most 8 cycles       | 8                                                                                                                                                                                                          | tenth whole sign-off, edc5cfd                                                |
+| One slice operation every 2 cycles            | 2.41 cycles on the workload, 2.44 with a group at weight 0 and 2.50 under the sustained load on the bench seed; at most 2.46, 2.46 and 2.54 over 20 seeds, 2.61 with cores that answer a cycle late (open) | tenth whole sign-off, edc5cfd; interface, section 4.3                        |
+| Bench on the gate netlists                    | every run passes on the synthesized and the final netlist but test=weight0 and test=sustained                                                                                                              | tenth whole sign-off, edc5cfd                                                |
+| 16 chains within 5 flops, groups 23 to 27%    | 16,936 flops in 16 chains of 1,058 to 1,059, 24.99 to 25.01% a group; shift simulation passes                                                                                                              | `make check-chains scan-sim`, 33b241e                                        |
+| Routed netlist equal to the RTL               | proved by the sign-off's equiv and rtl checks, and by `make equiv EQUIV_STAGE=final` on the filled stage                                                                                                   | tenth whole sign-off, edc5cfd; `make equiv`, b88d99d                         |
+| Coverage 90% of lines and branches            | 99.80% and 99.70% without the runs test=weight0 and test=sustained (open in sign-off)                                                                                                                      | run record Coverage and mutants, section 6, 462f4b2                          |
+| Mutants 26 of 30 and 14 of 20                 | 25 of 30 and 20 of 20 without those runs (open in sign-off)                                                                                                                                                | run record Coverage and mutants, section 6, 462f4b2                          |
+| Hand-off views                                | GDS, L-shaped LEF, netlist, SPEF, timing views for three modes at three corners and flat constraints; both view checks pass                                                                                | `make handoff`, 81b99fc                                                      |
+| Whole sign-off                                | SIGNOFF OPEN: 23 checks pass, none fails; bench, coverage, mutants, gatesim, goals and drc open                                                                                                            | run record Sign-off, section 12                                              |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
-- The slice throughput misses one operation every 2 cycles. On the
-  testbench's workload the slowest slice takes 2.32 cycles per
-  operation, 2.34 with one group on two cores at weight 0, and 2.53
-  (2.39 to 2.56 on seeds 1 to 4) under the sustained load of run
-  test=sustained, in which both add ports offer an event in every cycle
-  and every core releases in the cycle after it takes. The interface,
-  section 4.3, gives these figures with their loads. Both add ports are
-  served in order, so the slice whose FIFO is full holds them back and
-  the others idle in 9 to 14% of their slots on the workload. Seven
-  measured changes missed the bound (best 2.13 on the bench seed). A
+- The slice throughput misses one operation every 2 cycles. Every load
+  of the testbench holds the interconnect port to rule C4. On the bench
+  seed of the tenth whole sign-off the slowest slice takes 2.41 cycles
+  per operation on the workload, 2.44 with one group on two cores at
+  weight 0, and 2.50 under the sustained load of run test=sustained, in
+  which both add ports offer an event in every cycle and every core
+  releases in the cycle after it takes. Over seeds 1 to 20
+  (`scripts/throughput_seeds.tcl`) these loads give at most 2.46, 2.46
+  and 2.54 with five slices, and the sustained load with cores that
+  raise `disp_ready` only in answer to `disp_valid` gives 2.61. With two
+  slices every load gives at most 2.21. The interface, section 4.3,
+  defines each load and gives the largest figures, and the run record
+  Slice throughput, section 8, the ranges. Both add ports are served in
+  order, so the slice whose FIFO is full holds them back. Seven measured
+  changes missed the bound on the earlier load without rule C4 (best
+  2.13 on the bench seed). A
   dispatch port with two event registers cut each core's loop from 22 to
   14 cycles, and the in-order add ports then paced the slices. With
   deeper add FIFOs as well, the ports kept up, but the busy slices held
@@ -90,17 +97,17 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 - The draw of mutants over all modules catches 25 of 30 against 26 in a
   scratch run without the two throughput runs. The five survivors were
   traced in the RTL, and none was found to change the ports (run record
-  Coverage and mutants, section 5).
+  Coverage and mutants, sections 5 and 6).
 - The own drop check at 1.25 times the workload reads about twice the
-  sign-off's static drop at the workload (VDD 17.74 mV against 7.82 mV),
+  sign-off's static drop at the workload (VDD 17.60 mV against 7.68 mV),
   where a linear model gives 1.25 times. The grid script of the sign-off
   was read: it sets every cut layer to the technology LEF's resistance
   (Via3, for which the LEF gives none, to 20 ohm) and feeds each of the
   five taps as a 12 um square. The own check takes the cut resistances
   that the LEF gives, so Via3 keeps the database's value, and feeds each
   tap at one point. Which of these, or of the instance powers, makes the
-  difference was not measured. Both figures pass (1.48% against 2%,
-  0.69% against 1.6%).
+  difference was not measured. Both figures pass (1.47% against 2%,
+  0.67% against 1.6%).
 - The kit's density rules, which the sign-off's DRC runs, find Activ at
   31.7% and Metal2 at 32.4% of the L, against a global minimum of 35%. The fill
   stage fills Metal1 to Metal5 at the kit's least spacing, and Activ fill
@@ -154,11 +161,10 @@ on the final stage, the hold-buffer, utilization and shift drop checks,
 and the proof that the final netlist equals the RTL. The layout part of
 the sign-off runs in two parts, the routing checks and then the timing
 checks on the extracted parasitics, and each part prints its failed and
-open items again at its end. CI passed on commit `b9fc6b4` in 1 h
-44 min, on the RTL before the starvation guard change. On the RTL of
-commit `ef0fed5` the route stage's router needs 62 iterations and 52
-minutes on eight threads, against 11 before (run record Routing,
-section 14). A local run of `.ci/run` on eight threads from a clean
+open items again at its end. CI passed on commit `8ea9f8d`, on the
+RTL of commit `ef0fed5`, in 2 h 14 min. On that RTL the route stage's
+router needs 62 iterations and 52 minutes on eight threads, against 11
+before (run record Routing, section 14). A local run of `.ci/run` on eight threads from a clean
 checkout of commit `b88d99d`, after the ninth whole sign-off, passed in
 2 h 7 min, and its netlist and placed, clock, routed, ECO and fill stages
 were identical to the signed-off ones.
@@ -250,8 +256,8 @@ that is not clean still gives views.
 
 The figures of this section come from the final stage of the seventh
 routing run with its fill (row `fill_seventh` of `runs/runs.csv`, ECO
-round of commit `b88d99d`), on which `make -j3 handoff` with three
-threads a session took about 4 min beside the ninth whole sign-off. The session times below were measured on the one-hour
+round of commit `b88d99d`), on which `make -j3 handoff` at commit
+`81b99fc`, with four threads a session, took about 4 min. The session times below were measured on the one-hour
 route of commit `5f0c262` with `make -j3 handoff`.
 
 | Session                                | Wall time   | Peak memory | Output size                                    |
