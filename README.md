@@ -70,13 +70,13 @@ comes from. The open items stand in `signoff/pending`.
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
-- The slice throughput misses one operation every 2 cycles. Every load
-  of the testbench holds the interconnect port to rule C4. On the bench
-  seed of the tenth whole sign-off the slowest slice takes 2.41 cycles
-  per operation on the workload, 2.44 with one group on two cores at
-  weight 0, and 2.50 under the sustained load of run test=sustained, in
-  which both add ports offer an event in every cycle and every core
-  releases in the cycle after it takes. Over seeds 1 to 20
+- The slice throughput misses one operation every 2 cycles. Every
+  throughput load of the testbench holds the interconnect port to rule
+  C4. On the bench seed of the tenth whole sign-off the slowest slice
+  takes 2.41 cycles per operation on the workload, 2.44 with one group on
+  two cores at weight 0, and 2.50 under the sustained load of run
+  test=sustained, in which both add ports offer an event in every cycle
+  and every core releases in the cycle after it takes. Over seeds 1 to 20
   (`scripts/throughput_seeds.tcl`) these loads give at most 2.46, 2.46
   and 2.54 with five slices, and the sustained load with cores that
   raise `disp_ready` only in answer to `disp_valid` gives 2.61. With two
