@@ -2680,6 +2680,7 @@ module gundi_evs_tb;
         real worst;
         real overall;
         real paused;
+        logic [31:0] waits;
 
         weight0_group = 0;
         answer        = 0;
@@ -2714,6 +2715,12 @@ module gundi_evs_tb;
             end
         join
         print_figures("sustained_", worst, overall, paused);
+        if (weight0_group != 0) begin
+            read_counter(REG_WAIT_COUNT, waits);
+            if (waits == 0)
+                fail("group 0 never waited, so the case was not reached");
+            $display("handles waited: %0d", waits);
+        end
         drain(40000);
         check_counters();
         noc_open_check();
