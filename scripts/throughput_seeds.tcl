@@ -196,7 +196,37 @@ proc judge_run {job text status} {
         }
         lappend values $value
     }
-    set over [expr {[lindex $values 0] > 2.00}]
+
+    # The figures to three decimals, from the counts of every slice in the
+    # window; rounded, they must give the FIGURE lines.
+    set slowest    0.0
+    set cycles_sum 0
+    set ops_sum    0
+    set slices     0
+    foreach {-> ops cycles} [regexp -all -inline -line \
+                                 {^slice \d+: (\d+) operations in (\d+) cycles, [0-9.]+ cycles per operation$} $text] {
+        if {$ops == 0} {
+            lappend problems "$tag: a slice issued no operation in the window ($log)"
+            return
+        }
+        set slowest [expr {max($slowest, double($cycles) / $ops)}]
+        incr cycles_sum $cycles
+        incr ops_sum    $ops
+        incr slices
+    }
+    if {$slices < 2} {
+        lappend problems "$tag: $slices slice lines in the window report, exit status $status ($log)"
+        return
+    }
+    set all [expr {double($cycles_sum) / $ops_sum}]
+    foreach exact [list $slowest $all] printed [lrange $values 0 1] {
+        if {abs($exact - $printed) > 0.00501} {
+            lappend problems "$tag: the slice lines give [format %.3f $exact], the FIGURE line $printed ($log)"
+            return
+        }
+    }
+    set values [list [format %.3f $slowest] [format %.3f $all] [lindex $values 2]]
+    set over [expr {$slowest > 2.005}]
 
     if {$passed && $status eq "0" && [llength $errors] == 0} {
         if {$bound ne "" && $over} {
@@ -211,6 +241,12 @@ proc judge_run {job text status} {
             return
         }
         set verdict "over bound"
+    } elseif {$status eq "1" && [llength $errors] == 1
+              && [regexp {never waited, so the case was not reached$} [lindex $errors 0]]} {
+        # The figures stand, but the run fails: the load did not reach its
+        # weight-0 case.
+        lappend problems "$tag: [lindex $errors 0] ($log)"
+        set verdict "case not reached"
     } else {
         set reason "exit status $status"
         if {[llength $errors] > 0} {
@@ -242,11 +278,11 @@ for {set r 0} {$r < [llength $rows]} {incr r} {
     set name [lindex $rows $r 0]
     for {set seed 1} {$seed <= $seeds} {incr seed} {
         if {![info exists figures($r,$seed)]} {
-            puts [format "%-20s seed %2d  failed, see below" $name $seed]
+            puts [format "%-20s seed %4d  failed, see below" $name $seed]
             continue
         }
         lassign $figures($r,$seed) slowest all paused verdict
-        puts [format "%-20s seed %2d  %s  %s  %5s%%  %s" $name $seed $slowest $all $paused $verdict]
+        puts [format "%-20s seed %4d  %s  %s  %5s%%  %s" $name $seed $slowest $all $paused $verdict]
     }
 }
 puts ""
@@ -282,7 +318,7 @@ for {set r 0} {$r < [llength $rows]} {incr r} {
         lappend slowest $a
         lappend all     $b
         lappend paused  $c
-        if {$a > 2.00} {
+        if {$a > 2.005} {
             incr over
         }
     }
