@@ -341,51 +341,74 @@ ports: both add ports offer an event in every cycle, except that the
 interconnect port pauses while 32 of its events are undispatched (rule C4),
 and every core keeps rules C1 and C2.
 
-==============  ======================================================================
-Load            Definition
-==============  ======================================================================
-workload        Groups 8 to 11 masked to cores 0 to 7 and groups 12 to 15 to cores
-                8 to 15, the other masks 0. Groups 0, 3, 6, 9, 12 and 15 at weights
-                7, 8, 10, 11, 13 and 14, the others at 15. On both ports 2% of the
-                events have a reserved type, 13% are parallel with random tags and
-                85% are atomic with tags from a pool of 384 flows, an equal number
-                in each slice. Groups are uniform over 0 to 15. A core that holds
-                no event drives ``disp_ready`` high in 90% of cycles, offered or
-                not, and holds a taken event 0 to 3 cycles. 32,000-cycle window
-                after 1,500.
-weight0         As workload, with group 1 masked to cores 0 and 1 at weight 0, and
-                8% of the packet port's events replaced by parallel events of
-                group 1 with random tags.
-sustained       Masks 0 and weights 15. On both ports 70% of the events are atomic
-                and 30% parallel, with uniform random tags and groups. Every core
-                drives ``disp_ready`` high in every cycle and releases in the
-                cycle after it takes. 16,000-cycle window after 4,000.
-sustained,      As sustained, with group 0 masked to cores 0 and 1 at weight 0.
-weight-0 group
-sustained,      As sustained, except that a core drives ``disp_ready`` high only in
-answering       the cycle after it has seen ``disp_valid`` high.
-cores
-==============  ======================================================================
+==========================  ======================================================================
+Load                        Definition
+==========================  ======================================================================
+workload                    Groups 8 to 11 masked to cores 0 to 7 and groups 12 to 15 to cores
+                            8 to 15, the other masks 0. Groups 0, 3, 6, 9, 12 and 15 at weights
+                            7, 8, 10, 11, 13 and 14, the others at 15. On both ports 2% of the
+                            events have a reserved type, 13% are parallel with random tags and
+                            85% are atomic with tags from a pool of 384 / ``NUM_SLICES`` flows
+                            in each slice, rounded down (76 at five slices, 192 at two). Groups
+                            are uniform over 0 to 15. A core that holds no event drives
+                            ``disp_ready`` high in 90% of cycles, offered or not, and holds a
+                            taken event 0 to 3 cycles. 32,000-cycle window after 1,500.
+weight0                     As workload, with group 1 masked to cores 0 and 1 at weight 0, and
+                            8% of the packet port's events replaced by parallel events of
+                            group 1 with random tags.
+sustained                   Masks 0 and weights 15. On both ports 70% of the events are atomic
+                            and 30% parallel, with uniform random tags and groups. Every core
+                            drives ``disp_ready`` high in every cycle and releases in the
+                            cycle after it takes. 16,000-cycle window after 4,000.
+sustained, weight-0 group   As sustained, with group 0 masked to cores 0 and 1 at weight 0.
+sustained, answering cores  As sustained, except that a core drives ``disp_ready`` high only in
+                            the cycle after it has seen ``disp_valid`` high.
+==========================  ======================================================================
 
-The next table gives the largest figure over seeds 1 to 20 of the testbench
-at five slices, the default, and at two.
+The next tables give, at five slices, the default, and at two, the mean
+and the largest figure over seeds 1 to 2,000 of the testbench, and the bound
+of each figure. The bound is a figure that no seed of the load is expected
+to exceed. An exponential tail is fitted to the largest 1%, 2% and 5% of the
+2,000 seeds, and the bound is the largest figure that these tails reach once
+in 2^32 seeds, the number of seeds that the testbench takes, rounded up to
+two decimals. It rests on the tail falling at least as fast as an
+exponential, which the mean excess of the largest seeds, read at the three
+shares, shows within the spread of 2,000 seeds but does not prove. No seed
+of the 2,000 exceeds its bound, and the same rule applied to seeds 1 to
+1,000 alone gives bounds that none of seeds 1,001 to 2,000 exceed.
 
-==============  ===============  ===============  ===============  ===============
-Load            Slowest slice,   All slices,      Slowest slice,   All slices,
-                5 slices         5 slices         2 slices         2 slices
-==============  ===============  ===============  ===============  ===============
-workload        2.46             2.36             2.18             2.14
-weight0         2.46             2.37             2.20 (a)         2.15 (a)
-sustained       2.54             2.37             2.21             2.16
-sustained,      2.51             2.38             2.17             2.14
-weight-0 group
-sustained,      2.61             2.40             2.16             2.15
-answering
-cores
-==============  ===============  ===============  ===============  ===============
+Five slices:
 
-(a) With two slices group 1 never waits under load weight0, so the
-weight-0 case of that load is not reached.
+==============================  ========  ========  ========  ========  ========  ========
+Load                            Slowest   Slowest   Slowest   All       All       All
+                                slice,    slice,    slice,    slices,   slices,   slices,
+                                mean      largest   bound     mean      largest   bound
+==============================  ========  ========  ========  ========  ========  ========
+workload                        2.41      2.54      2.78      2.34      2.38      2.47
+weight0                         2.41      2.53      2.75      2.35      2.39      2.47
+sustained                       2.47      2.65      3.08      2.35      2.41      2.52
+sustained, weight-0 group       2.46      2.63      2.96      2.35      2.41      2.54
+sustained, answering cores      2.49      2.67      2.97      2.37      2.43      2.54
+==============================  ========  ========  ========  ========  ========  ========
+
+Two slices:
+
+==============================  ========  ========  ========  ========  ========  ========
+Load                            Slowest   Slowest   Slowest   All       All       All
+                                slice,    slice,    slice,    slices,   slices,   slices,
+                                mean      largest   bound     mean      largest   bound
+==============================  ========  ========  ========  ========  ========  ========
+workload                        2.13      2.22      2.36      2.12      2.16      2.24
+weight0 (a)                     2.13      2.21      2.38      2.12      2.16      2.24
+sustained                       2.15      2.31      2.61      2.13      2.18      2.27
+sustained, weight-0 group (a)   2.15      2.26      2.49      2.12      2.18      2.29
+sustained, answering cores      2.15      2.26      2.47      2.12      2.19      2.32
+==============================  ========  ========  ========  ========  ========  ========
+
+(a) With two slices, group 1 under load weight0 and group 0 under load
+sustained, weight-0 group never wait, so the weight-0 case of these loads
+is not reached. Each of their runs fails its own case check, and its
+figures are those of a load in which no handle of that group waited.
 
 
 5. Requests that meet

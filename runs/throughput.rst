@@ -535,8 +535,118 @@ window. The issue slots of section 2.1 were not sorted for these loads,
 so the share of the miss that the pauses cause was not measured, and the
 gate-level runs were not swept.
 
-9. Open
-=======
+9. Bounds over 2,000 seeds
+==========================
+
+Seeds 21 to 100 of the loads of section 8 gave larger figures than seeds 1
+to 20 in seven of the ten cells of the interface's table, by up to 0.10 (for
+example 2.644 for the slowest slice under load sustained on seed 39, against
+2.54), so the largest of 20 seeds was no bound.
+
+The testbench of commit ``83fbe4b`` adds a check to the sustained run with
+``+weight0_group=1``: it reads WAIT_COUNT after the window and fails with
+"group 0 never waited, so the case was not reached" when it reads 0, as the
+weight0 run does for group 1. ``scripts/throughput_seeds.tcl`` of commit
+``2d2b235`` takes each run's figures to three decimals from the operation
+and cycle counts of every slice, checks them against the FIGURE lines, and
+keeps the figures of a run that fails only its case check (verdict "case
+not reached"), while the sweep still fails for it. Both benches were built
+by the sign-off's bench check (``--only lock,design,bench``) from commit
+``83fbe4b``, the two-slice one from a scratch copy with ``NUM_SLICES`` = 2
+that is not committed. Each ran seeds 1 to 2,000 of the five loads, 10,000
+runs a bench, eight and six at a time, in about 34 and 27 minutes. The two
+reports, as the script wrote them, are committed gzipped as
+``runs/throughput_seeds_5slices.txt.gz`` and
+``runs/throughput_seeds_2slices.txt.gz``. Their range tables:
+
+====================  =====  =============  =============  ============  ==========
+Run, 5 slices         Seeds  Slowest slice  All slices     Paused (%)    Over 2.00
+====================  =====  =============  =============  ============  ==========
+workload              2000   2.34 to 2.54   2.31 to 2.38   43.0 to 64.6  2000
+weight0               2000   2.34 to 2.53   2.32 to 2.39   47.0 to 68.3  2000
+sustained             2000   2.35 to 2.65   2.31 to 2.41   18.4 to 57.9  2000
+sustained, weight0    2000   2.33 to 2.63   2.31 to 2.41   21.5 to 61.2  2000
+sustained, answer     2000   2.36 to 2.67   2.33 to 2.43   33.1 to 66.2  2000
+====================  =====  =============  =============  ============  ==========
+
+====================  =====  =============  =============  ============  ==========
+Run, 2 slices         Seeds  Slowest slice  All slices     Paused (%)    Over 2.00
+====================  =====  =============  =============  ============  ==========
+workload              2000   2.09 to 2.21   2.08 to 2.16   0.0 to 0.0    2000
+weight0               2000   2.09 to 2.21   2.08 to 2.16   0.0 to 0.0    2000
+sustained             2000   2.09 to 2.31   2.07 to 2.18   0.0 to 0.0    2000
+sustained, weight0    2000   2.08 to 2.26   2.08 to 2.18   0.0 to 0.0    2000
+sustained, answer     2000   2.08 to 2.26   2.07 to 2.19   0.0 to 0.0    2000
+====================  =====  =============  =============  ============  ==========
+
+Every run at both slice counts misses 2.00. At five slices every weight0
+run and every sustained run with the weight-0 group saw its group wait. At
+two slices all 2,000 runs of both of these loads fail their case check; the
+two-slice sweep exits 1 on these 4,000 runs and on nothing else.
+
+``scripts/throughput_bound.tcl`` reads such a report and gives, for each
+load, the mean, the standard deviation and the largest figure, and a bound:
+an exponential tail is fitted to the largest 1%, 2% and 5% of the seeds (k
+of N seeds, with u the (k + 1)th largest figure and b the mean excess of
+the k largest over u), and the bound is the largest of u + b ln((k / N)
+2^32) over the three, rounded up to two decimals: the figure that the tail
+reaches once in 2^32 seeds, the number of seeds that ``+seed`` takes. As a
+check of the rule on seeds that it did not see, it also computes the bound
+from seeds 1 to 1,000 alone and counts the seeds 1,001 to 2,000 above it.
+Its output on the two reports (``zcat`` a report to a file and give the
+file to the script to repeat it)::
+
+    ====================  =======  =====  =====  =====  ======  ======  ======  =====  ============
+    Load                  Figure   Mean   Std    Max    b 1%    b 2%    b 5%    Bound  Second half
+    ====================  =======  =====  =====  =====  ======  ======  ======  =====  ============
+    workload              slowest  2.407  0.027  2.539  0.0129  0.0165  0.0160  2.78   0 over 2.83
+                          all      2.342  0.010  2.384  0.0053  0.0049  0.0053  2.47   0 over 2.49
+    weight0               slowest  2.413  0.027  2.530  0.0124  0.0149  0.0141  2.75   0 over 2.77
+                          all      2.354  0.010  2.386  0.0028  0.0042  0.0051  2.47   0 over 2.48
+    sustained             slowest  2.467  0.046  2.652  0.0245  0.0275  0.0252  3.08   0 over 3.07
+                          all      2.353  0.016  2.413  0.0060  0.0073  0.0070  2.52   0 over 2.52
+    sustained, weight0    slowest  2.459  0.042  2.626  0.0173  0.0195  0.0219  2.96   0 over 2.99
+                          all      2.353  0.015  2.410  0.0063  0.0066  0.0080  2.54   0 over 2.54
+    sustained, answer     slowest  2.489  0.043  2.666  0.0104  0.0177  0.0209  2.97   0 over 2.93
+                          all      2.373  0.015  2.433  0.0049  0.0060  0.0072  2.54   0 over 2.54
+    ====================  =======  =====  =====  =====  ======  ======  ======  =====  ============
+
+    ====================  =======  =====  =====  =====  ======  ======  ======  =====  ============
+    Load                  Figure   Mean   Std    Max    b 1%    b 2%    b 5%    Bound  Second half
+    ====================  =======  =====  =====  =====  ======  ======  ======  =====  ============
+    workload              slowest  2.134  0.018  2.215  0.0097  0.0083  0.0098  2.36   0 over 2.37
+                          all      2.118  0.011  2.160  0.0035  0.0043  0.0050  2.24   0 over 2.25
+    weight0               slowest  2.133  0.018  2.205  0.0106  0.0109  0.0107  2.38   0 over 2.37
+                          all      2.117  0.011  2.156  0.0042  0.0035  0.0054  2.24   0 over 2.23
+    sustained             slowest  2.149  0.026  2.309  0.0220  0.0176  0.0170  2.61   0 over 2.48
+                          all      2.126  0.015  2.176  0.0046  0.0044  0.0057  2.27   0 over 2.26
+    sustained, weight0    slowest  2.147  0.025  2.258  0.0136  0.0129  0.0153  2.49   0 over 2.51
+                          all      2.125  0.015  2.176  0.0057  0.0062  0.0071  2.29   0 over 2.31
+    sustained, answer     slowest  2.147  0.026  2.258  0.0118  0.0142  0.0138  2.47   0 over 2.47
+                          all      2.124  0.016  2.188  0.0089  0.0071  0.0074  2.32   0 over 2.32
+    ====================  =======  =====  =====  =====  ======  ======  ======  =====  ============
+
+The script was seen to fail on a report of 2 seeds, on a report without
+its header line, and on reports of 2,000 made-up seeds with a line that
+does not parse, with a seed missing and with a run that failed in the
+sweep.
+
+No seed exceeds its bound, and no seed of the second half exceeds the
+bound of the first. The bounds of the slowest slice lie 0.22 to 0.43 above
+the largest seed at five slices and 0.15 to 0.30 at two. From the 5% share
+to the 1% share the mean excess falls, or grows by less than the spread of
+its estimate (about a fifth at 1%, with 20 seeds), except at two slices
+under load sustained, where it grows from 0.0170 to 0.0220 for the slowest
+slice, and under the sustained load with answering cores, where it grows
+from 0.0074 to 0.0089 for all slices. In the first, seed 1818
+gives 2.309, 0.046 above the next largest seed (2.263): slice 0 took 6,935
+operations and slice 1 7,796 in that window. The cause of that window was
+not traced. The 1% tail sets that bound (2.61, against 2.48 from seeds 1 to
+1,000 alone). The bounds rest on the tail falling at least as fast as an
+exponential; this is read from the mean excesses and not proven.
+
+10. Open
+========
 
 A buffer at the ingress only moves the point at which the busiest slice
 paces the ports, and no class order reaches 2.00 in a steady state. An even
