@@ -53,3 +53,4 @@ route_seventh,ef0fed5 (flow of fb6954f),NUM_SLICES=5,route stage (8 threads),-0.
 eco_seventh_first,33b241e (route stage of ef0fed5),NUM_SLICES=5,ECO round and fill; eighth whole sign-off (stopped),0.03,0.0,0.03,,0,109284,1946570,"two passes; 3827 hold cells out and 2973 at the end (1.342%); sign-off routing failed on 10 Via3 and Via4 cuts 0.27 um from the notch edge on the packet add pins; 22 checks had passed when the run was stopped"
 fill_seventh,b88d99d (route stage of ef0fed5),NUM_SLICES=5,ECO round with the notch cut obstructions; fill; ninth whole sign-off,0.0995,0.0,0.026,,0,109284,1946570,"last router call mended 9 cuts at the notch edge; sign-off: 23 checks pass and none fails; open bench coverage mutants gatesim goals (throughput) and drc (density); recovery +0.072 ns; 214.72 mW; static drop 0.69%; own 1.25x drop 1.48%; Activ 31.7% and Metal2 32.4% of the L"
 signoff_tenth,edc5cfd (fill stage of b88d99d),NUM_SLICES=5,tenth whole sign-off on the unchanged fill stage,0.0995,0.0,0.026,,0,109284,1946570,"testbench holds every load to rule C4; 23 checks pass and none fails; open bench coverage mutants gatesim goals (throughput 2.41 on the workload) and drc (density); 208.88 mW; static drop 0.67%; own 1.25x drop 1.47%"
+signoff_eleventh,b55beea (fill stage of b88d99d),NUM_SLICES=5,eleventh whole sign-off on the unchanged fill stage,0.0995,0.0,0.026,,0,109284,1946570,"pending rows give the bounds over 2000 seeds; 23 checks pass and none fails; open bench coverage mutants gatesim goals (throughput 2.41 on the workload) and drc (density); every figure equal to the tenth run; own checks equal to the tenth run"

@@ -616,3 +616,39 @@ activity does not depend on the testbench. The ninth run's parasitics
 are no longer kept, so the cause was not found. The proof of the final
 netlist and the chain, scan shift and reset checks were not repeated,
 since the stage is unchanged.
+
+13. Eleventh run
+================
+
+The eleventh whole sign-off (``signoff run signoff/gundi_evs.toml
+--record``, signoff 1.6d) ran on commit ``b55beea``, on the same fill
+stage as the tenth run; ``make final gds`` had nothing to do. Only the
+testbench, whose sustained run with the weight-0 group now checks that
+the group waited (not a run of the sign-off), and the pending rows, which
+give the bounds of the interface's Throughput section (run record Slice
+throughput, section 9), changed. The run took 1 h 36 min; DRC ended last,
+after 5,382 s. It rewrote ``runs/signoff.csv`` with the same 18 figures.
+The verdict was::
+
+    SIGNOFF OPEN gundi_evs (not signed off): 23 passed; open: bench,
+    coverage, mutants, gatesim, drc, goals
+
+No check failed. ``signoff_excerpts.txt`` now holds the lines of this
+report. Every figure equals the tenth run's: bench open on test=weight0
+(2.438) and test=sustained (2.495), goal 2.41 with the interconnect port
+paused in 52.8% of the window, gatesim open on the same two runs on both
+netlists, setup +0.099515 ns, recovery +0.07157 ns, hold +0.025773 ns
+(shift +0.027582 ns), port skew 0.306 ns, 208.88 mW, drop VSS 8.04 mV
+(0.670%) and VDD 7.68 mV (0.640%), and the same eight density rules with
+the same window counts, Activ 31.69% and Metal2 32.38% of the L. The two
+``tool:`` rows were tried again and the rules flag the same windows over
+the notch.
+
+The project's own checks ran on the same stage with this run's typical
+parasitics and instance powers and gave the tenth run's figures: hold
+buffers 2,973 cells (1.342%), utilization 66.7% over the L, shift drop
+VDD 4.08 mV and VSS 4.24 mV, and drop at 1.25 times the workload VDD
+17.60 mV and VSS 14.15 mV. The shift drop is therefore repeatable on this
+stage from a new extraction; the ninth run's 4.22 and 4.42 mV remain
+unexplained. The proof of the final netlist and the chain, scan shift and
+reset checks were not repeated, since the stage is unchanged.

@@ -26,10 +26,10 @@ from that stage's DEF.
 ## Status
 
 The design is **not signed off**, because the slice throughput misses
-its bound. The tenth whole sign-off ran on the final stage of the
+its bound. The eleventh whole sign-off ran on the final stage of the
 seventh routing run, built from the RTL of commit `ef0fed5` with the ECO
 round of commit `b88d99d`, and on the testbench, configuration and
-pending rows of commit `edc5cfd`. It passed 23 checks and failed none.
+pending rows of commit `b55beea`. It passed 23 checks and failed none.
 Setup, hold, recovery and removal pass in every mode and corner, as do
 routing, antenna, LVS, the grid, static drop, the electrical limits,
 equivalence and the crossings. Its verdict was SIGNOFF OPEN, with bench,
@@ -41,48 +41,53 @@ the notch. The project's own checks pass on the same stage. The RTL is
 frozen at commit `ef0fed5`. Each figure names the run and the commit it
 comes from. The open items stand in `signoff/pending`.
 
-| Target (requirements)                         | Measured                                                                                                                                                                                                   | Run                                                                          |
-|-----------------------------------------------|------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------|------------------------------------------------------------------------------|
-| About 105,000 cells, `NUM_SLICES` 2 to 5      | 76,463 synthesized at 5 slices (70,729 without buffers and ties, against a ceiling of 157,500), 109,284 in the final stage                                                                                 | tenth whole sign-off, edc5cfd, and `check_hold_area.tcl`, edc5cfd            |
-| Utilization 62% over the L                    | 62.0% at the start, 64.4% placed, 66.7% in the final stage                                                                                                                                                 | `check_utilization.tcl`, edc5cfd                                             |
-| Placed WNS within 5% of the period (-0.39 ns) | -0.35 ns                                                                                                                                                                                                   | seventh routing run, ef0fed5                                                 |
-| 128 MHz at the slow corner, routed            | setup +0.100 ns (func and capture, `gen_port[1]` to `gen_slice[2]`), recovery +0.072 ns; 208.88 mW on the workload                                                                                         | tenth whole sign-off, edc5cfd                                                |
-| Hold closed in shift and functional modes     | +0.026 ns at the fast corner in func and capture, +0.028 ns in shift                                                                                                                                       | tenth whole sign-off, edc5cfd                                                |
-| Hold buffers under 2% of cell area            | 1.342%, 2,973 cells                                                                                                                                                                                        | `check_hold_area.tcl`, edc5cfd                                               |
-| Static drop at the workload (1.6%)            | VSS 8.04 mV (0.67%), VDD 7.68 mV (0.64%)                                                                                                                                                                   | tenth whole sign-off, edc5cfd                                                |
-| Functional drop at 1.25x the workload (2%)    | VDD 17.60 mV (1.47%), VSS 14.15 mV (1.18%)                                                                                                                                                                 | `make check-ir-func`, edc5cfd                                                |
-| Shift drop, four groups at 50% toggle (2%)    | VDD 4.08 mV (0.34%), VSS 4.24 mV (0.35%)                                                                                                                                                                   | `make check-ir-shift`, edc5cfd                                               |
-| Clock arrival at port registers within 0.5 ns | passes in every mode and corner, at most 0.31 ns                                                                                                                                                           | tenth whole sign-off, edc5cfd                                                |
-| Slew, capacitance and fanout limits           | pass in every mode and corner                                                                                                                                                                              | tenth whole sign-off, edc5cfd                                                |
-| Detailed routing with no violation            | route stage and ECO round end with 0 router violations; sign-off routing passes with the fill                                                                                                              | seventh routing run and tenth whole sign-off, edc5cfd                        |
-| Antenna, LVS                                  | pass with the fill                                                                                                                                                                                         | tenth whole sign-off, edc5cfd                                                |
-| DRC                                           | the kit's main rules pass; the density rules are open on eight rules (AFil.g, M2.j and the windows over the notch)                                                                                         | tenth whole sign-off, edc5cfd                                                |
-| Metal density over the L (kit's 35% to 60%)   | Metal1 and Metal3 to Metal5 35.3 to 44.6% with fill but Metal2 32.4%; Activ 31.7% (open)                                                                                                                   | tenth whole sign-off, edc5cfd (Activ, Metal2); ninth, b88d99d (other layers) |
-| Release to queue write at most 8 cycles       | 8                                                                                                                                                                                                          | tenth whole sign-off, edc5cfd                                                |
-| One slice operation every 2 cycles            | 2.41 cycles on the workload, 2.44 with a group at weight 0 and 2.50 under the sustained load on the bench seed; at most 2.46, 2.46 and 2.54 over 20 seeds, 2.61 with cores that answer a cycle late (open) | tenth whole sign-off, edc5cfd; interface, section 4.3                        |
-| Bench on the gate netlists                    | every run passes on the synthesized and the final netlist but test=weight0 and test=sustained                                                                                                              | tenth whole sign-off, edc5cfd                                                |
-| 16 chains within 5 flops, groups 23 to 27%    | 16,936 flops in 16 chains of 1,058 to 1,059, 24.99 to 25.01% a group; shift simulation passes                                                                                                              | `make check-chains scan-sim`, 33b241e                                        |
-| Routed netlist equal to the RTL               | proved by the sign-off's equiv and rtl checks, and by `make equiv EQUIV_STAGE=final` on the filled stage                                                                                                   | tenth whole sign-off, edc5cfd; `make equiv`, b88d99d                         |
-| Coverage 90% of lines and branches            | 99.80% and 99.70% without the runs test=weight0 and test=sustained (open in sign-off)                                                                                                                      | run record Coverage and mutants, section 6, 462f4b2                          |
-| Mutants 26 of 30 and 14 of 20                 | 25 of 30 and 20 of 20 without those runs (open in sign-off)                                                                                                                                                | run record Coverage and mutants, section 6, 462f4b2                          |
-| Hand-off views                                | GDS, L-shaped LEF, netlist, SPEF, timing views for three modes at three corners and flat constraints; both view checks pass                                                                                | `make handoff`, 81b99fc                                                      |
-| Whole sign-off                                | SIGNOFF OPEN: 23 checks pass, none fails; bench, coverage, mutants, gatesim, goals and drc open                                                                                                            | run record Sign-off, section 12                                              |
+| Target (requirements)                         | Measured                                                                                                                                                                                                      | Run                                                                             |
+|-----------------------------------------------|---------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------|---------------------------------------------------------------------------------|
+| About 105,000 cells, `NUM_SLICES` 2 to 5      | 76,463 synthesized at 5 slices (70,729 without buffers and ties, against a ceiling of 157,500), 109,284 in the final stage                                                                                    | eleventh whole sign-off, b55beea, and `check_hold_area.tcl`, b55beea            |
+| Utilization 62% over the L                    | 62.0% at the start, 64.4% placed, 66.7% in the final stage                                                                                                                                                    | `check_utilization.tcl`, b55beea                                                |
+| Placed WNS within 5% of the period (-0.39 ns) | -0.35 ns                                                                                                                                                                                                      | seventh routing run, ef0fed5                                                    |
+| 128 MHz at the slow corner, routed            | setup +0.100 ns (func and capture, `gen_port[1]` to `gen_slice[2]`), recovery +0.072 ns; 208.88 mW on the workload                                                                                            | eleventh whole sign-off, b55beea                                                |
+| Hold closed in shift and functional modes     | +0.026 ns at the fast corner in func and capture, +0.028 ns in shift                                                                                                                                          | eleventh whole sign-off, b55beea                                                |
+| Hold buffers under 2% of cell area            | 1.342%, 2,973 cells                                                                                                                                                                                           | `check_hold_area.tcl`, b55beea                                                  |
+| Static drop at the workload (1.6%)            | VSS 8.04 mV (0.67%), VDD 7.68 mV (0.64%)                                                                                                                                                                      | eleventh whole sign-off, b55beea                                                |
+| Functional drop at 1.25x the workload (2%)    | VDD 17.60 mV (1.47%), VSS 14.15 mV (1.18%)                                                                                                                                                                    | `make check-ir-func`, b55beea                                                   |
+| Shift drop, four groups at 50% toggle (2%)    | VDD 4.08 mV (0.34%), VSS 4.24 mV (0.35%)                                                                                                                                                                      | `make check-ir-shift`, b55beea                                                  |
+| Clock arrival at port registers within 0.5 ns | passes in every mode and corner, at most 0.31 ns                                                                                                                                                              | eleventh whole sign-off, b55beea                                                |
+| Slew, capacitance and fanout limits           | pass in every mode and corner                                                                                                                                                                                 | eleventh whole sign-off, b55beea                                                |
+| Detailed routing with no violation            | route stage and ECO round end with 0 router violations; sign-off routing passes with the fill                                                                                                                 | seventh routing run and eleventh whole sign-off, b55beea                        |
+| Antenna, LVS                                  | pass with the fill                                                                                                                                                                                            | eleventh whole sign-off, b55beea                                                |
+| DRC                                           | the kit's main rules pass; the density rules are open on eight rules (AFil.g, M2.j and the windows over the notch)                                                                                            | eleventh whole sign-off, b55beea                                                |
+| Metal density over the L (kit's 35% to 60%)   | Metal1 and Metal3 to Metal5 35.3 to 44.6% with fill but Metal2 32.4%; Activ 31.7% (open)                                                                                                                      | eleventh whole sign-off, b55beea (Activ, Metal2); ninth, b88d99d (other layers) |
+| Release to queue write at most 8 cycles       | 8                                                                                                                                                                                                             | eleventh whole sign-off, b55beea                                                |
+| One slice operation every 2 cycles            | 2.41 cycles on the workload, 2.44 with a group at weight 0 and 2.50 under the sustained load on the bench seed; bounds over any seed 2.78, 2.75 and 3.08, and 2.97 with cores that answer a cycle late (open) | eleventh whole sign-off, b55beea; interface, section 4.3                        |
+| Bench on the gate netlists                    | every run passes on the synthesized and the final netlist but test=weight0 and test=sustained                                                                                                                 | eleventh whole sign-off, b55beea                                                |
+| 16 chains within 5 flops, groups 23 to 27%    | 16,936 flops in 16 chains of 1,058 to 1,059, 24.99 to 25.01% a group; shift simulation passes                                                                                                                 | `make check-chains scan-sim`, 33b241e                                           |
+| Routed netlist equal to the RTL               | proved by the sign-off's equiv and rtl checks, and by `make equiv EQUIV_STAGE=final` on the filled stage                                                                                                      | eleventh whole sign-off, b55beea; `make equiv`, b88d99d                         |
+| Coverage 90% of lines and branches            | 99.80% and 99.70% without the runs test=weight0 and test=sustained (open in sign-off)                                                                                                                         | run record Coverage and mutants, section 6, 462f4b2                             |
+| Mutants 26 of 30 and 14 of 20                 | 25 of 30 and 20 of 20 without those runs (open in sign-off)                                                                                                                                                   | run record Coverage and mutants, section 6, 462f4b2                             |
+| Hand-off views                                | GDS, L-shaped LEF, netlist, SPEF, timing views for three modes at three corners and flat constraints; both view checks pass                                                                                   | `make handoff`, 81b99fc                                                         |
+| Whole sign-off                                | SIGNOFF OPEN: 23 checks pass, none fails; bench, coverage, mutants, gatesim, goals and drc open                                                                                                               | run record Sign-off, section 13                                                 |
 
 Open items stand in `signoff/pending` with their figures. The main ones:
 
 - The slice throughput misses one operation every 2 cycles. Every
   throughput load of the testbench holds the interconnect port to rule
-  C4. On the bench seed of the tenth whole sign-off the slowest slice
+  C4. On the bench seed of the eleventh whole sign-off the slowest slice
   takes 2.41 cycles per operation on the workload, 2.44 with one group on
   two cores at weight 0, and 2.50 under the sustained load of run
   test=sustained, in which both add ports offer an event in every cycle
-  and every core releases in the cycle after it takes. Over seeds 1 to 20
-  (`scripts/throughput_seeds.tcl`) these loads give at most 2.46, 2.46
-  and 2.54 with five slices, and the sustained load with cores that
-  raise `disp_ready` only in answer to `disp_valid` gives 2.61. With two
-  slices every load gives at most 2.21. The interface, section 4.3,
-  defines each load and gives the largest figures, and the run record
-  Slice throughput, section 8, the ranges. Both add ports are served in
+  and every core releases in the cycle after it takes. Over seeds 1 to 2,000
+  (`scripts/throughput_seeds.tcl`) these loads give 2.41, 2.41 and 2.47
+  on average and at most 2.54, 2.53 and 2.65 with five slices. Their
+  bounds, which no seed is expected to exceed, are 2.78, 2.75 and 3.08,
+  and 2.97 for the sustained load with cores that raise `disp_ready`
+  only in answer to `disp_valid` (`scripts/throughput_bound.tcl`, from
+  exponential tails fitted to the largest seeds and taken to 2^32 seeds;
+  the tail's shape is read from the seeds, not proven). With two slices
+  the bounds are 2.36 to 2.61. The interface, section 4.3, defines each
+  load and gives the mean, the largest figure and the bound for each,
+  and the run record Slice throughput, section 9, the sweeps and the
+  fit. Both add ports are served in
   order, so the slice whose FIFO is full holds them back. Seven measured
   changes missed the bound on the earlier load without rule C4 (best
   2.13 on the bench seed). A
@@ -271,16 +276,16 @@ route of commit `5f0c262` with `make -j3 handoff`.
 
 ## Repository
 
-| Folder         | Contents                                               |
-|----------------|--------------------------------------------------------|
-| `rtl/`         | Verilog RTL, one module per file, top `gundi_evs`      |
-| `tb/`          | self-checking testbench and its reference model        |
-| `tests/`       | scan and reset simulations' benches and bad inputs     |
-| `model/`       | Murphi models of the protocol and the slice pipeline   |
-| `constraints/` | SDC by mode (func, shift, capture) and for the layout  |
-| `flow/`        | layout scripts by stage, scan swap and stitch          |
-| `scripts/`     | the project's own checks and the layout picture        |
-| `signoff/`     | sign-off configuration, locked limits and open items   |
-| `doc/`         | specification, interface and design review             |
-| `runs/`        | run table, run records, sign-off excerpts and pictures |
-| `tools/`       | tool commands, synthesis script and tool versions      |
+| Folder         | Contents                                                                        |
+|----------------|---------------------------------------------------------------------------------|
+| `rtl/`         | Verilog RTL, one module per file, top `gundi_evs`                               |
+| `tb/`          | self-checking testbench and its reference model                                 |
+| `tests/`       | scan and reset simulations' benches and bad inputs                              |
+| `model/`       | Murphi models of the protocol and the slice pipeline                            |
+| `constraints/` | SDC by mode (func, shift, capture) and for the layout                           |
+| `flow/`        | layout scripts by stage, scan swap and stitch                                   |
+| `scripts/`     | the project's own checks, the layout picture and the throughput sweep and bound |
+| `signoff/`     | sign-off configuration, locked limits and open items                            |
+| `doc/`         | specification, interface and design review                                      |
+| `runs/`        | run table, run records, sign-off excerpts, sweep reports and pictures           |
+| `tools/`       | tool commands, synthesis script and tool versions                               |
