@@ -73,32 +73,31 @@ Open items stand in `signoff/pending` with their figures. The main ones:
 - The slice throughput misses one operation every 2 cycles. Every
   throughput load of the testbench holds the interconnect port to rule
   C4. On the bench seed of the eleventh whole sign-off the slowest slice
-  takes 2.41 cycles per operation on the workload, 2.44 with one group on
-  two cores at weight 0, and 2.50 under the sustained load of run
+  takes 2.41 cycles per operation on the workload, 2.44 with one group
+  on two cores at weight 0, and 2.50 under the sustained load of run
   test=sustained, in which both add ports offer an event in every cycle
-  and every core releases in the cycle after it takes. Over seeds 1 to 2,000
-  (`scripts/throughput_seeds.tcl`) these loads give 2.41, 2.41 and 2.47
-  on average and at most 2.54, 2.53 and 2.65 with five slices. Their
-  bounds, which no seed is expected to exceed, are 2.78, 2.75 and 3.08,
-  and 2.97 for the sustained load with cores that raise `disp_ready`
-  only in answer to `disp_valid` (`scripts/throughput_bound.tcl`, from
-  exponential tails fitted to the largest seeds and taken to 2^32 seeds;
-  the tail's shape is read from the seeds, not proven). With two slices
-  the bounds are 2.36 to 2.61. The interface, section 4.3, defines each
-  load and gives the mean, the largest figure and the bound for each,
-  and the run record Slice throughput, section 9, the sweeps and the
-  fit. Both add ports are served in
-  order, so the slice whose FIFO is full holds them back. Seven measured
-  changes missed the bound on the earlier load without rule C4 (best
-  2.13 on the bench seed). A
-  dispatch port with two event registers cut each core's loop from 22 to
-  14 cycles, and the in-order add ports then paced the slices. With
-  deeper add FIFOs as well, the ports kept up, but the busy slices held
-  the dispatch requests for about 16 cycles and the loop returned to
-  about 20.5 cycles (2.13 to 2.24, run record Slice throughput, section
-  6). The runs test=weight0 and test=sustained fail this bound in RTL and
-  gate-level simulation, which keeps coverage and the mutants open in
-  sign-off.
+  and every core releases in the cycle after it takes. Over seeds 1 to
+  2,000 (`scripts/throughput_seeds.tcl`) these loads give 2.41, 2.41 and
+  2.47 on average and at most 2.54, 2.53 and 2.65 with five slices.
+  Their bounds, which no seed is expected to exceed, are 2.78, 2.75 and
+  3.08, and 2.97 for the sustained load with cores that raise
+  `disp_ready` only in answer to `disp_valid`
+  (`scripts/throughput_bound.tcl`, from exponential tails fitted to the
+  largest seeds and taken to 2^32 seeds; the tail's shape is read from
+  the seeds, not proven). With two slices the bounds are 2.36 to 2.61.
+  The interface, section 4.3, defines each load and gives the mean, the
+  largest figure and the bound for each, and the run record Slice
+  throughput, section 9, the sweeps and the fit. Both add ports are
+  served in order, so the slice whose FIFO is full holds them back.
+  Seven measured changes missed 2.00 on the earlier load without rule C4
+  (best 2.13 on the bench seed). A dispatch port with two event
+  registers cut each core's loop from 22 to 14 cycles, and the in-order
+  add ports then paced the slices. With deeper add FIFOs as well, the
+  ports kept up, but the busy slices held the dispatch requests for
+  about 16 cycles and the loop returned to about 20.5 cycles (2.13 to
+  2.24, run record Slice throughput, section 6). The runs test=weight0
+  and test=sustained fail their bound of 2.00 in RTL and gate-level
+  simulation, which keeps coverage and the mutants open in sign-off.
 - The draw of mutants over all modules catches 25 of 30 against 26 in a
   scratch run without the two throughput runs. The five survivors were
   traced in the RTL, and none was found to change the ports (run record
