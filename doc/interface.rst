@@ -372,9 +372,11 @@ to exceed. An exponential tail is fitted to the largest 1%, 2% and 5% of the
 2,000 seeds, and the bound is the largest figure that these tails reach once
 in 2^32 seeds, the number of seeds that the testbench takes, rounded up to
 two decimals. It rests on the tail falling at least as fast as an
-exponential, which the mean excess of the largest seeds, read at the three
-shares, shows within the spread of 2,000 seeds but does not prove. No seed
-of the 2,000 exceeds its bound, and the same rule applied to seeds 1 to
+exponential. From the largest 5% to the largest 1% the mean excess over the
+next seed falls, or grows by less than its spread, in all but two of the 20
+figures, where it grows by a fifth or more (run record Slice throughput,
+section 9); the shape is read from 2,000 seeds and not proven. No seed of
+the 2,000 exceeds its bound, and the same rule applied to seeds 1 to
 1,000 alone gives bounds that none of seeds 1,001 to 2,000 exceed.
 
 Five slices:
