@@ -169,9 +169,10 @@ open items again at its end. CI passed on commit `8ea9f8d`, on the
 RTL of commit `ef0fed5`, in 2 h 14 min. On that RTL the route stage's
 router needs 62 iterations and 52 minutes on eight threads, against 11
 before (run record Routing, section 14). A local run of `.ci/run` on
-eight threads from a clean checkout of commit `5a4b288`, after the tenth
-whole sign-off, passed in 2 h 26 min, and its netlist and placed,
-routed, ECO and fill stages were identical to the signed-off ones.
+eight threads from a clean checkout of commit `b55beea`, the commit of
+the eleventh whole sign-off, passed in 2 h 28 min, and its netlist and
+placed, routed, ECO and fill stages were identical to the signed-off
+ones.
 
 | Target              | Does                                                                                    |
 |---------------------|-----------------------------------------------------------------------------------------|
